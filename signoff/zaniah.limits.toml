@@ -102,3 +102,9 @@ max = 30
 [[goal]]
 figure = "bench_decision_latency_cycles"
 max = 10
+
+# Outline at RTL freeze: 3:2 at 54% starting utilization gives a die of
+# 216.432 x 144.180 um (31,205 um2); the bound allows for row and site snapping
+[[goal]]
+figure = "die_area_um2"
+max = 31250

@@ -65,12 +65,3 @@ macro_mw.fakeram_256x128 = 0.35
 what   = "unread_input"
 names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot", "s_axil_arprot"]
 reason = "registers are word aligned and protection is ignored, as the interface specifies"
-
-# ------------------------------------------------------------------
-# Goals from RTL freeze
-# ------------------------------------------------------------------
-# The die that 54% at 3:2 gives for the frozen RTL is 216.432 x
-# 144.180 um (31,205 um2).
-[[goal]]
-figure = "die_area_um2"
-max    = 31250
