@@ -141,10 +141,18 @@ signoff: views feed-points
 	$(MAKE) checks checks-selftest
 
 # ------------------------------------------------------------------
-# Picture
+# Pictures
 # ------------------------------------------------------------------
+# Pictures are written under the build folder. The copies that the
+# README shows are taken from the final layout.
 .PHONY: picture
 
-picture: $(BUILD)/final.gds
-	klayout -zz -rd gds=$< -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
-	  -rd png=doc/images/layout.png -r scripts/layout_picture.py
+PICTURES      ?= $(BUILD)/pictures
+UNIT_MAP      ?= $(PICTURES)/units.tsv
+PICTURE       ?= $(PICTURES)/layout.png
+
+picture:
+	@test -f $(DB) || (echo "picture: no database $(DB)"; exit 1)
+	@mkdir -p $(dir $(UNIT_MAP)) $(dir $(PICTURE))
+	DB=$(DB) UNIT_MAP=$(UNIT_MAP) $(LAYOUT) scripts/unit_map.tcl
+	klayout -zz -rd units=$(UNIT_MAP) -rd png=$(PICTURE) -r scripts/layout_picture.py
