@@ -145,14 +145,26 @@ signoff: views feed-points
 # ------------------------------------------------------------------
 # Pictures are written under the build folder. The copies that the
 # README shows are taken from the final layout.
-.PHONY: picture
+.PHONY: picture power-picture
 
 PICTURES      ?= $(BUILD)/pictures
 UNIT_MAP      ?= $(PICTURES)/units.tsv
 PICTURE       ?= $(PICTURES)/layout.png
+POWER_PICTURE ?= $(PICTURES)/power.png
+POWER_LEFS     = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+                   asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
 
 picture:
 	@test -f $(DB) || (echo "picture: no database $(DB)"; exit 1)
 	@mkdir -p $(dir $(UNIT_MAP)) $(dir $(PICTURE))
 	DB=$(DB) UNIT_MAP=$(UNIT_MAP) $(LAYOUT) scripts/unit_map.tcl
 	klayout -zz -rd units=$(UNIT_MAP) -rd png=$(PICTURE) -r scripts/layout_picture.py
+
+# Cells take their sizes from the LEFs that the hot-spot check reads,
+# SLVT included, so both build the same power map.
+power-picture:
+	@test -f $(DEF) || (echo "power-picture: no DEF $(DEF)"; exit 1)
+	@test -f $(POWER_TABLE) || (echo "power-picture: no power table $(POWER_TABLE)"; exit 1)
+	@mkdir -p $(dir $(POWER_PICTURE))
+	klayout -zz -rd def_file=$(DEF) -rd power=$(POWER_TABLE) -rd lefs="$(POWER_LEFS)" \
+	  -rd settings=flow/settings.tcl -rd png=$(POWER_PICTURE) -r scripts/power_picture.py
