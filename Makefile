@@ -36,7 +36,7 @@ $(eval $(call stamp,synth,tools/synth.tcl tools/tools.mk constraints/func.sdc $(
 $(eval $(call stamp,1_floorplan,flow/floorplan.tcl $(COMMON) constraints/func.sdc $(STAMPS)/synth.hash))
 $(eval $(call stamp,2_pdn,flow/pdn.tcl $(COMMON) $(STAMPS)/1_floorplan.hash))
 $(eval $(call stamp,3_scan_swap,flow/scan_swap.tcl $(COMMON) $(STAMPS)/2_pdn.hash))
-$(eval $(call stamp,4_place,flow/place.tcl $(COMMON) $(STAMPS)/3_scan_swap.hash))
+$(eval $(call stamp,4_place,flow/place.tcl flow/regions.tcl $(COMMON) $(STAMPS)/3_scan_swap.hash))
 $(eval $(call stamp,5_clone,flow/clone.tcl $(COMMON) $(STAMPS)/4_place.hash))
 $(eval $(call stamp,6_scan_stitch,flow/scan_stitch.tcl $(COMMON) $(STAMPS)/5_clone.hash))
 $(eval $(call stamp,7_placed,flow/detail_place.tcl $(COMMON) $(STAMPS)/6_scan_stitch.hash))

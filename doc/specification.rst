@@ -422,6 +422,9 @@ Every flip-flop is a scan flip-flop on one of 16 chains from ``scan_in[i]``
 to ``scan_out[i]``. Each chain holds flip-flops of one clock only, and the
 ``lite_clk`` flip-flops form their own chain. Flip-flops are swapped to scan
 cells after the floorplan and stitched by location after global placement.
+Once the clock tree stands, each chain is stitched again leaf by leaf of the
+tree, so that a hop joins two flip-flops on one leaf wherever it can. The
+chains keep their lengths and their pins.
 The cloned chosen-port, cover-code and coefficient registers are on chains
 like every other flip-flop. Clock gates take ``scan_en`` as their test
 enable. The scan cells have only an inverting output, so a chain inverts
@@ -443,12 +446,66 @@ centred one third of the way in from the west edge at mid-height. With its
 blockages over the same area, and the M1 and M2 rails are cut there. M4 and
 above cross it.
 
-An 84 um tall SRAM always spans the keep-out's height. ``u_ram_rx`` and
-``u_ram_res_a`` stand at the north-west with pins facing east, and
-``u_ram_res_b``, ``u_ram_est_0``, ``u_ram_est_1`` and ``u_ram_scratch`` at
-the north-east with pins facing west. Each pin edge has an escape channel of
-at least 8 um. The lanes lie around the keep-out, the ingress at the
-south-west, the egress at the south-east, and the sequencer, selector,
+An 84 um tall SRAM always spans the keep-out's height, so no SRAM can stand
+above or below it. The SRAMs stand in two groups with their tops flush with
+the core, from y = 57.984 to 141.984 um, as the following table gives.
+
+================= ================= ============ =============================
+SRAM              x (um)            Pin edge     Traffic
+================= ================= ============ =============================
+``u_ram_rx``      2.160 to 18.880   east         ingress writes, load pass reads
+``u_ram_res_a``   28.080 to 44.800  east         load pass writes, passes read
+                                                 and write
+``u_ram_res_b``   120.096 to 136.816 west        passes read and write
+``u_ram_est_0``   145.584 to 162.304 west        passes and refinement, egress
+``u_ram_est_1``   171.504 to 188.224 west        passes and refinement, egress
+``u_ram_scratch`` 197.424 to 214.144 west        refinement
+================= ================= ============ =============================
+
+Each pin edge has an escape channel of at least 8.64 um for its wrapper
+registers and hold buffers. Between the west group and the east group lies a
+street of 75 um with the keep-out at its west side. A cancellation pass reads
+one residual buffer and writes the other, so its residual loop runs from one
+group through the lanes to the other, with capture registers at each macro
+and wires on M4 and above.
+
+The monitor must sit at the hot spot. The lanes dissipate most, and within a
+lane the derotation and despread stage of the correlator (registers
+``sum_q``, ``block_q`` and ``residual_q`` of ``u_corr`` and the lane's
+``element_q``, with their fan-in cones) holds about 2.9 mW in 640 um2 of
+cells, 1.8 mW per 400 um2, against 0.8 to 1.2 mW per 400 um2 for the rest
+of the lane and 0.9 mW for a 20 x 20 um window over an SRAM with its
+channel. At global placement this stage of each lane is held in a
+U-shaped fence around the keep-out, lane 0 on its south half and lane 1 on
+its north half. The fences are found from the register names and their
+fan-in cones, and are given from the keep-out centre.
+
+====== ===================================== ==============================
+Lane   Boxes from the centre (um)            Area, cells
+====== ===================================== ==============================
+0      x -18.0 to 24.0, y -24.0 to -9.5      828 um2, 638 um2 of cells (77%)
+       x 9.5 to 24.0, y -9.5 to 0
+       x -18.0 to -9.5, y -9.5 to 0
+1      x -18.0 to 24.0, y 9.5 to 24.0        828 um2, 638 um2 of cells (77%)
+       x 9.5 to 24.0, y 0 to 9.5
+       x -18.0 to -9.5, y 0 to 9.5
+====== ===================================== ==============================
+
+A 20 x 20 um window touches the 15 x 15 um keep-out when it lies within
+27.5 um of its centre, so every window inside a fence touches it. A window
+that touches the keep-out also covers part of the 2 um halo, where no cell
+stands. Its neighbour one step further out sheds that dead strip and
+gains a strip beyond the fence, so the fences end 3.5 um inside that range
+and soft blockages 4.5 um wide run along their outer edges (x 24.0 to 28.5
+and y -28.5 to -24.0 and 24.0 to 28.5). Without them the rest of the lanes
+pressed against the fences, and at placement the hottest window lay one
+step beyond the keep-out. The west ends stop at x = 54.1 um, just east of the
+channel of ``u_ram_res_a``, and the east arms end at x = 96.1 um, 24 um short
+of the pin edge of ``u_ram_res_b``. The fences serve global placement only.
+Legalization keeps their cells in place, and
+the clock tree, the repair buffers and the rest of each lane are placed
+around them. The rest of the lanes lie next to their fences, the ingress at
+the south-west, the egress at the south-east, and the sequencer, selector,
 configuration and control registers at the south centre next to their pins.
 
 7.2 Power grid

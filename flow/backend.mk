@@ -12,7 +12,7 @@ CORNERS   = SS FF
 # ------------------------------------------------------------------
 # Input hashes
 # ------------------------------------------------------------------
-$(eval $(call stamp,8_cts,flow/cts.tcl $(COMMON) constraints/func.sdc $(STAMPS)/7_placed.hash))
+$(eval $(call stamp,8_cts,flow/cts.tcl flow/scan_order.tcl $(COMMON) constraints/func.sdc $(STAMPS)/7_placed.hash))
 $(eval $(call stamp,10_droute,flow/route.tcl $(COMMON) $(STAMPS)/8_cts.hash))
 $(eval $(call stamp,final,flow/finish.tcl $(COMMON) constraints/func.sdc $(STAMPS)/10_droute.hash))
 $(eval $(call stamp,eco,flow/eco.tcl $(COMMON) $(STAMPS)/final.hash))

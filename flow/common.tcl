@@ -41,3 +41,11 @@ proc check_constraints {report} {
     error "constraints: gaps found, see $report"
   }
 }
+
+# Hold repair may use the delay cells, which stay barred elsewhere
+# because their weak drive would serve setup repair badly.
+proc repair_hold {margin} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::hold_cells
+}

@@ -115,43 +115,31 @@ clock_tree_synthesis \
 # ------------------------------------------------------------------
 # SRAM clocks on the register tree
 # ------------------------------------------------------------------
-# Each SRAM takes a buffer of its own on the leaf net nearest to its
-# clock pin, so no leaf carries its 25 fF. It is then clocked one small
-# buffer after the registers around it, which adds to the hold margin
-# that its inputs need.
-proc clock_port {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    if {[llength [$net getBTerms]]} {
-      return [[lindex [$net getBTerms] 0] getName]
-    }
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} break
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} break
-    set net [[$inst findITerm A] getNet]
-  }
-  return ""
-}
+# An SRAM input holds 50 ps after the clock at every corner. On a leaf
+# of its own registers, each SRAM was clocked 60 ps after them at FF,
+# and each of its 140 inputs needed about five hold buffers. So each
+# SRAM takes a buffer of its own on the tree net two buffers below
+# the clk port that lies nearest to its clock pin, and is clocked
+# ahead of its registers. Its read and write paths have over 400 ps
+# of setup slack at SS to give.
+set sram_clock_level 2
+set sram_buffer      BUFx12f_ASAP7_75t_L
 
-set leaves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver [driver_of $net]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-  set registers 0
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isSequential]} {
-      incr registers
+set level_nets [list [[$block findBTerm clk] getNet]]
+for {set level 0} {$level < $sram_clock_level} {incr level} {
+  set next {}
+  foreach net $level_nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend next [[$inst findITerm Y] getNet]
+      }
     }
   }
-  if {$registers && [clock_port [[$driver getInst] findITerm A]] eq "clk"} {
-    lappend leaves [$driver getInst]
-  }
+  set level_nets $next
 }
-puts "cts: [llength $leaves] leaf buffers of clk"
+puts "cts: [llength $level_nets] tree nets $sram_clock_level buffers below clk"
 
-set sram_buffer BUFx4f_ASAP7_75t_L
 set dbu [$block getDbUnitsPerMicron]
 foreach macro $macros {
   set pin  [$macro findITerm clk]
@@ -159,23 +147,28 @@ foreach macro $macros {
   set x    [$box xCenter]
   set y    [$box yCenter]
   set best ""
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+  foreach net $level_nets {
+    lassign [[[driver_of $net] getInst] getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
+      set best $net
       set best_distance $distance
     }
   }
-  $pin connect [[$best findITerm Y] getNet]
+  $pin connect $best
   set name   [string map {. _} [$macro getName]]_clock
   set offset [expr {[$macro getOrient] eq "MY" ? 2.0 : -2.0}]
   insert_buffer -buffer_cell $sram_buffer -load_pins [get_pins [$macro getName]/clk] \
     -location [list [expr {$x / double($dbu) + $offset}] [expr {$y / double($dbu)}]] \
     -buffer_name $name -net_name $name
-  puts [format "cts: %-26s on the leaf of %s, %.1f um away" [$macro getName] [$best getName] \
+  puts [format "cts: %-26s on %s, driven %.1f um away" [$macro getName] [$best getName] \
           [expr {$best_distance / double($dbu)}]]
 }
+
+# ------------------------------------------------------------------
+# Scan chains by leaf
+# ------------------------------------------------------------------
+source flow/scan_order.tcl
 
 # ------------------------------------------------------------------
 # Port buffers
@@ -288,10 +281,9 @@ report_clock_skew -digits 1
 # Timing repair
 # ------------------------------------------------------------------
 set cts_setup_margin 10
-set cts_hold_margin  10
 
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold  -hold_margin  $cts_hold_margin
+repair_hold $hold_margin
 
 detailed_placement
 check_placement -verbose

@@ -86,7 +86,7 @@ remove_fillers
 global_route -start_incremental
 
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold  -hold_margin  [expr {$eco_hold_margin + 2}]
+repair_hold [expr {$eco_hold_margin + 2}]
 
 set locked {}
 foreach inst [$block getInsts] {

@@ -54,15 +54,12 @@ report_corners 9_groute_before
 # ------------------------------------------------------------------
 # Repair on global routes
 # ------------------------------------------------------------------
-# Hold inside the block reads a few ps worse in the parent's flat
-# timing than alone, so the repair keeps 12 ps in hand.
 set route_setup_margin 5
-set route_hold_margin  12
 
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold  -hold_margin  $route_hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/9_groute_congestion.rpt
 

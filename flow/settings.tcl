@@ -110,3 +110,26 @@ set slew_margin      10
 set cap_margin       10
 set setup_margin     0
 set path_count       50
+
+# ------------------------------------------------------------------
+# Hold repair
+# ------------------------------------------------------------------
+# The clock uncertainty holds the specified hold margin. The repair
+# adds what the estimate lost on the way to the extracted routes of
+# layout R6 (12.0 ps at global route, 7.8 ps after detailed routing).
+set hold_margin      5
+set hold_cells       {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# ------------------------------------------------------------------
+# Placement regions
+# ------------------------------------------------------------------
+# The lanes' derotation and despread logic is fenced around the
+# monitor at global placement, lane 0 on the south half of the
+# keep-out and lane 1 on the north half. Boxes are in um from the
+# keep-out's centre and stay within 24 um of it, so that every 20 um
+# window over a fence touches the keep-out. Soft blockages 4.5 um wide
+# along the outer edges keep the rest of each lane off them.
+set fence_registers  {u_lane.u_corr.sum_q* u_lane.u_corr.block_q* u_lane.u_corr.residual_q* u_lane.element_q*}
+set fence_boxes      {0 {{-18.0 -24.0 24.0 -9.5} {9.5 -9.5 24.0 0.0} {-18.0 -9.5 -9.5 0.0}}
+                      1 {{-18.0 9.5 24.0 24.0} {9.5 0.0 24.0 9.5} {-18.0 0.0 -9.5 9.5}}}
+set channel_boxes    {{-18.0 -28.5 28.5 -24.0} {24.0 -24.0 28.5 24.0} {-18.0 24.0 28.5 28.5}}
