@@ -103,7 +103,7 @@ with open(def_file) as channel:
             if not match:
                 fail(f"component without a place: {statement.strip()}")
             components.append((words[1].replace("\\", ""), words[2], int(match.group(1)), int(match.group(2)), match.group(3)))
-        elif words[1] == "PLACEMENT" and "RECT" in words:
+        elif words[1] == "PLACEMENT" and "RECT" in words and "SOFT" not in words:
             start = words.index("RECT")
             halo = [int(words[start + 2]), int(words[start + 3]), int(words[start + 6]), int(words[start + 7])]
         statement = ""

@@ -183,7 +183,9 @@ puts $channel [join {instance unit x1 y1 x2 y2} \t]
 puts $channel [join [concat zaniah die [box_fields [$block getDieArea]]] \t]
 
 set margin [expr {round($monitor_halo * $dbu)}]
+# Soft blockages are the placement channels, not the keep-out.
 foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
   set box [$blockage getBBox]
   puts $channel [join [concat blockage halo [box_fields $box]] \t]
   puts $channel [join [concat blockage keepout [box_fields $box $margin]] \t]
