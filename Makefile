@@ -168,3 +168,14 @@ power-picture:
 	@mkdir -p $(dir $(POWER_PICTURE))
 	klayout -zz -rd def_file=$(DEF) -rd power=$(POWER_TABLE) -rd lefs="$(POWER_LEFS)" \
 	  -rd settings=flow/settings.tcl -rd png=$(POWER_PICTURE) -r scripts/power_picture.py
+
+# ------------------------------------------------------------------
+# Documents
+# ------------------------------------------------------------------
+.PHONY: pin-table
+
+PIN_TABLE ?= doc/pins.rst
+
+pin-table:
+	@test -f $(DEF) || (echo "pin-table: no DEF $(DEF)"; exit 1)
+	python3 scripts/pin_table.py $(DEF) $(PIN_TABLE)

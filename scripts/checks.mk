@@ -24,14 +24,14 @@ RUN_CHECK       = DB=$(DB) SPEF=$(SPEF) SYNTH_NETLIST=$(SYNTH_NETLIST) $(LAYOUT)
         check-hotspot check-scan-shift check-xprop \
         check-stage-use-selftest check-fanout-selftest check-vt-selftest \
         check-utilization-selftest check-clocks-selftest check-hotspot-selftest \
-        check-scan-shift-selftest check-xprop-selftest
+        check-scan-shift-selftest check-xprop-selftest pin-table-selftest
 
 checks: check-stage-use check-fanout check-vt check-utilization check-clocks \
         check-hotspot check-scan-shift check-xprop
 
 checks-selftest: check-stage-use-selftest check-fanout-selftest check-vt-selftest \
         check-utilization-selftest check-clocks-selftest check-hotspot-selftest \
-        check-scan-shift-selftest check-xprop-selftest
+        check-scan-shift-selftest check-xprop-selftest pin-table-selftest
 
 # ------------------------------------------------------------------
 # Layout checks
@@ -169,3 +169,12 @@ check-xprop-selftest: $(CHECKS)/cells.v
 	printf '%s\n' $(CHECKS)/cells.v sim/ICGx1_ASAP7_75t_L.v sim/fakeram_256x128.v $(CHECKS)/xprop_broken/netlist.v \
 	  tb/xprop_tb.sv > $(CHECKS)/xprop_broken/files.f
 	$(call expect_failure,check-xprop-selftest,$(call SIMULATION,$(CHECKS)/xprop_broken/files.f,xprop_tb),unknown control output)
+
+# The pin section is cut out of the DEF, and then one pin loses its
+# placement.
+pin-table-selftest:
+	@mkdir -p $(CHECKS)
+	awk '/^PINS /,/^END PINS/ { next } { print }' $(DEF) > $(CHECKS)/no_pins.def
+	$(call expect_failure,pin-table-selftest-section,python3 scripts/pin_table.py $(CHECKS)/no_pins.def $(CHECKS)/no_pins.rst,no PINS section)
+	awk '/^PINS / { pins = 1 } /^END PINS/ { pins = 0 } pins && !done && sub(/\+ PLACED \( -?[0-9]+ -?[0-9]+ \) [NSEWF]+ ;/, ";") { done = 1 } { print }' $(DEF) > $(CHECKS)/unplaced_pin.def
+	$(call expect_failure,pin-table-selftest-placement,python3 scripts/pin_table.py $(CHECKS)/unplaced_pin.def $(CHECKS)/unplaced_pin.rst,has no placement)
