@@ -146,23 +146,6 @@ if {$found == 0 || $total <= 0} {
 # ------------------------------------------------------------------
 # Hottest window
 # ------------------------------------------------------------------
-set span [expr {int(round($window_um / $step_um))}]
-set best -1.0
-for {set row 0} {$row + $span <= $rows} {incr row} {
-  for {set column 0} {$column + $span <= $columns} {incr column} {
-    set sum 0.0
-    for {set r $row} {$r < $row + $span} {incr r} {
-      set start [expr {$r * $columns + $column}]
-      set sum [expr {$sum + [tcl::mathop::+ {*}[lrange $grid $start [expr {$start + $span - 1}]]]}]
-    }
-    if {$sum > $best} {
-      set best $sum
-      set best_x [expr {$x0 + $column * $step_um}]
-      set best_y [expr {$y0 + $row * $step_um}]
-    }
-  }
-}
-
 # The keep-out is placed by the floorplan at a third of the width and
 # half the height of the die.
 set centre_x [expr {$x0 + $width / 3.0}]
@@ -170,15 +153,43 @@ set centre_y [expr {$y0 + $height / 2.0}]
 set half     [expr {$monitor_size / 2.0}]
 set keep     [list [expr {$centre_x - $half}] [expr {$centre_y - $half}] [expr {$centre_x + $half}] [expr {$centre_y + $half}]]
 lassign $keep keep_x1 keep_y1 keep_x2 keep_y2
-set gap_x    [expr {max(0.0, max($keep_x1 - ($best_x + $window_um), $best_x - $keep_x2))}]
-set gap_y    [expr {max(0.0, max($keep_y1 - ($best_y + $window_um), $best_y - $keep_y2))}]
-set distance [expr {hypot($gap_x, $gap_y)}]
+
+proc keepout_distance {x y} {
+  set gap_x [expr {max(0.0, max($::keep_x1 - ($x + $::window_um), $x - $::keep_x2))}]
+  set gap_y [expr {max(0.0, max($::keep_y1 - ($y + $::window_um), $y - $::keep_y2))}]
+  expr {hypot($gap_x, $gap_y)}
+}
+
+set span [expr {int(round($window_um / $step_um))}]
+set best -1.0
+set best_apart -1.0
+for {set row 0} {$row + $span <= $rows} {incr row} {
+  for {set column 0} {$column + $span <= $columns} {incr column} {
+    set sum 0.0
+    for {set r $row} {$r < $row + $span} {incr r} {
+      set start [expr {$r * $columns + $column}]
+      set sum [expr {$sum + [tcl::mathop::+ {*}[lrange $grid $start [expr {$start + $span - 1}]]]}]
+    }
+    set x [expr {$x0 + $column * $step_um}]
+    set y [expr {$y0 + $row * $step_um}]
+    if {$sum > $best} {
+      set best   $sum
+      set best_x $x
+      set best_y $y
+    }
+    if {$sum > $best_apart && [keepout_distance $x $y] > 0} {
+      set best_apart $sum
+    }
+  }
+}
+set distance [keepout_distance $best_x $best_y]
 
 puts [format "hotspot: %s, %d instances, %.3f mW from %s" [file tail $def] $found [expr {$total * 1e3}] $source]
 puts [format "hotspot: hottest window (%.1f %.1f) to (%.1f %.1f) um holds %.3f mW, keep-out (%.1f %.1f) to (%.1f %.1f) um" \
         $best_x $best_y [expr {$best_x + $window_um}] [expr {$best_y + $window_um}] [expr {$best * 1e3}] {*}$keep]
 puts [format "FIGURE hotspot_window_mw %.3f" [expr {$best * 1e3}]]
 puts [format "FIGURE hotspot_keepout_distance_um %.1f" $distance]
+puts [format "FIGURE hotspot_apart_window_mw %.3f" [expr {$best_apart * 1e3}]]
 if {$distance > 0} {
   puts [format "FAIL hotspot: the hottest window lies %.1f um from the monitor keep-out" $distance]
   exit 1
