@@ -40,15 +40,70 @@ eco: $(BUILD)/eco.odb $(BUILD)/eco.gds
 	@cat $(BUILD)/reports/eco_before_wns.rpt
 
 # ------------------------------------------------------------------
-# Timing views
+# Hand-off views
 # ------------------------------------------------------------------
-# One session for each corner, so no corner lends another its delays.
-$(VIEWS)/zaniah_%.lib: $(BUILD)/final.odb flow/finish.tcl
-	@mkdir -p $(LOGS)
-	VIEW_CORNER=$* $(LAYOUT) flow/finish.tcl > $(LOGS)/views_$*.log 2>&1 || (tail -20 $(LOGS)/views_$*.log; exit 1)
-	@if $(LAYOUT_WARNINGS) $(LOGS)/views_$*.log; then echo "views: constraints or objects not found"; rm -f $@; exit 1; fi
+VIEW_MODES  = func shift
+VIEW_WORK   = $(VIEWS)/work
+VIEW_INPUTS = $(BUILD)/final.odb flow/views.tcl $(COMMON)
+VIEW_FILES  = zaniah.gds zaniah.v zaniah.lef zaniah.spef \
+              $(foreach corner,$(CORNERS),zaniah_$(corner).lib) \
+              $(foreach mode,$(VIEW_MODES),zaniah_$(mode).sdc $(mode).sdc)
 
-views: $(foreach corner,$(CORNERS),$(VIEWS)/zaniah_$(corner).lib) $(BUILD)/final.gds
+# $(call view_session,LOG,SETTINGS,TARGETS): one session of the views script
+define view_session
+	@mkdir -p $(LOGS) $(VIEW_WORK)
+	$(2) $(LAYOUT) flow/views.tcl > $(LOGS)/views_$(1).log 2>&1 || (tail -20 $(LOGS)/views_$(1).log; exit 1)
+	@if $(LAYOUT_WARNINGS) $(LOGS)/views_$(1).log; then echo "views: constraints or objects not found"; rm -f $(3); exit 1; fi
+endef
+
+$(BUILD)/final.v: $(BUILD)/final.odb ;
+
+$(VIEWS)/zaniah.lef $(VIEWS)/zaniah.spef &: $(VIEW_INPUTS)
+	$(call view_session,abstract,,$(VIEWS)/zaniah.lef $(VIEWS)/zaniah.spef)
+
+$(VIEW_WORK)/func_no_driver.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	sed '/^\s*set_driving_cell\s/d' $< > $@
+
+# One session for each corner, so no corner lends another its delays.
+$(VIEWS)/zaniah_%.lib: $(VIEW_INPUTS) $(VIEWS)/zaniah.spef $(VIEW_WORK)/func_no_driver.sdc
+	$(call view_session,$*,VIEW_CORNER=$*,$@)
+
+$(VIEWS)/zaniah_%.sdc: $(VIEW_INPUTS) $(VIEWS)/zaniah.spef constraints/%.sdc
+	$(call view_session,sdc_$*,VIEW_MODE=$*,$@)
+
+$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(mode).sdc): $(VIEWS)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/zaniah.gds: $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/zaniah.v: $(BUILD)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Each model is timed in a parent of its own and compared with the
+# block at its corner: budgets first, then the model, then the block.
+COMPARE = CORNER=$* VIEWS=$(VIEWS) DB=$(BUILD)/final.odb SPEF=$(VIEWS)/zaniah.spef \
+          SDC=$(VIEW_WORK)/func_no_driver.sdc MODEL=$(VIEWS)/zaniah_$*.lib NETLIST=$(BUILD)/final.v
+
+# The report, compare_CORNER.rpt beside the views, stays when the
+# comparison fails; the marker in the work folder does not.
+$(VIEW_WORK)/compare_%.passed: $(VIEWS)/zaniah_%.lib $(VIEWS)/zaniah.spef $(VIEW_WORK)/func_no_driver.sdc \
+                               $(BUILD)/final.odb $(BUILD)/final.v scripts/compare_views.tcl
+	@mkdir -p $(LOGS)
+	@for step in budgets model block; do \
+	  echo "compare_views.tcl $* $$step"; \
+	  STEP=$$step $(COMPARE) $(LAYOUT) scripts/compare_views.tcl > $(LOGS)/compare_$*_$$step.log 2>&1 \
+	    || { grep -E '^(FIGURE|FAIL)' $(LOGS)/compare_$*_$$step.log || tail -20 $(LOGS)/compare_$*_$$step.log; exit 1; }; \
+	  if $(LAYOUT_WARNINGS) $(LOGS)/compare_$*_$$step.log; then echo "compare: constraints or objects not found"; exit 1; fi; \
+	done
+	@grep -E '^(FIGURE|PASS)' $(LOGS)/compare_$*_block.log
+	@touch $@
+
+views: $(addprefix $(VIEWS)/,$(VIEW_FILES)) $(foreach corner,$(CORNERS),$(VIEW_WORK)/compare_$(corner).passed) check-views
 
 # ------------------------------------------------------------------
 # GDS

@@ -19,6 +19,8 @@ DEF             = $(patsubst %.odb,%.def,$(DB))
 LIB_DIR         = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 RUN_CHECK       = DB=$(DB) SPEF=$(SPEF) SYNTH_NETLIST=$(SYNTH_NETLIST) $(LAYOUT)
 
+.PHONY: check-views check-views-selftest
+
 .PHONY: checks checks-selftest \
         check-stage-use check-fanout check-vt check-utilization check-clocks \
         check-hotspot check-scan-shift check-xprop \
@@ -178,3 +180,33 @@ pin-table-selftest:
 	$(call expect_failure,pin-table-selftest-section,python3 scripts/pin_table.py $(CHECKS)/no_pins.def $(CHECKS)/no_pins.rst,no PINS section)
 	awk '/^PINS / { pins = 1 } /^END PINS/ { pins = 0 } pins && !done && sub(/\+ PLACED \( -?[0-9]+ -?[0-9]+ \) [NSEWF]+ ;/, ";") { done = 1 } { print }' $(DEF) > $(CHECKS)/unplaced_pin.def
 	$(call expect_failure,pin-table-selftest-placement,python3 scripts/pin_table.py $(CHECKS)/unplaced_pin.def $(CHECKS)/unplaced_pin.rst,has no placement)
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+VIEW_MODELS = $(foreach corner,$(CORNERS),$(VIEWS)/zaniah_$(corner).lib)
+
+check-views: $(VIEWS)/zaniah.lef $(VIEW_MODELS) $(VIEW_WORK)/func_no_driver.sdc $(BUILD)/final.def
+	python3 scripts/check_views.py abstract $(VIEWS)/zaniah.lef $(BUILD)/final.def $(GDS_LEFS)
+	python3 scripts/check_views.py models $(BUILD)/final.def $(VIEW_WORK)/func_no_driver.sdc $(VIEW_MODELS)
+
+# Four spoiled inputs: the abstract as written before the keep-out
+# was cut from it, the clock pin moved to M4, one M2 wire drawn
+# across the keep-out in the DEF, and the first input with a hold
+# arc left without it. The comparison is then fed the FF model as if
+# it were the SS one.
+check-views-selftest: $(VIEWS)/zaniah.lef $(VIEW_MODELS) $(VIEW_WORK)/func_no_driver.sdc $(BUILD)/final.def
+	@mkdir -p $(CHECKS)/views
+	sed '0,/LAYER M5 ;/s//LAYER M4 ;/' $(VIEWS)/zaniah.lef > $(CHECKS)/views/moved_pin.lef
+	sed -E '0,/^ +NEW M2 \( [0-9]+ [0-9]+ \) \( [0-9]+ \* \)$$/s//      NEW M2 ( 60000 70000 ) ( 85000 * )/' $(BUILD)/final.def > $(CHECKS)/views/crossing.def
+	sed '0,/timing_type : hold_rising/s//timing_type : non_seq_hold_rising/' $(VIEWS)/zaniah_SS.lib > $(CHECKS)/views/no_hold_SS.lib
+	$(call expect_failure,check-views-keepout-selftest,python3 scripts/check_views.py abstract $(VIEW_WORK)/zaniah_bloated.lef $(BUILD)/final.def $(GDS_LEFS),M2 obstructions overlap the keep-out)
+	$(call expect_failure,check-views-pin-selftest,python3 scripts/check_views.py abstract $(CHECKS)/views/moved_pin.lef $(BUILD)/final.def $(GDS_LEFS),pin clk: shapes differ)
+	$(call expect_failure,check-views-wire-selftest,python3 scripts/check_views.py abstract $(VIEWS)/zaniah.lef $(CHECKS)/views/crossing.def $(GDS_LEFS),on M2 lies in the keep-out)
+	$(call expect_failure,check-views-model-selftest,python3 scripts/check_views.py models $(BUILD)/final.def $(VIEW_WORK)/func_no_driver.sdc $(CHECKS)/views/no_hold_SS.lib,lacks hold arcs)
+	STEP=budgets $(SPOILED_COMPARE) $(LAYOUT) scripts/compare_views.tcl > $(CHECKS)/views/budgets.log 2>&1
+	STEP=model $(SPOILED_COMPARE) $(LAYOUT) scripts/compare_views.tcl > $(CHECKS)/views/model.log 2>&1
+	$(call expect_failure,check-views-compare-selftest,STEP=block $(SPOILED_COMPARE) $(LAYOUT) scripts/compare_views.tcl,FAIL compare: .* differs by)
+
+SPOILED_COMPARE = CORNER=SS VIEWS=$(CHECKS)/views DB=$(BUILD)/final.odb SPEF=$(VIEWS)/zaniah.spef \
+                  SDC=$(VIEW_WORK)/func_no_driver.sdc MODEL=$(VIEWS)/zaniah_FF.lib NETLIST=$(BUILD)/final.v
