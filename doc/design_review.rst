@@ -86,3 +86,38 @@ R2-5  medium   At two lanes the cancellation      Despreading and subtraction fo
                                                   filter shared (Specification,
                                                   section 5.3)
 ===== ======== ================================== ======================================= =====================================
+
+4 Floorplan review
+==================
+
+The floorplan that fences the despread logic at the monitor was reviewed
+once before it was built into a layout for sign-off. The review worked the
+residual loop, the congestion around the keep-out, the IR drop at the cut
+rails, the hold at the SRAM inputs and the floorplan rules through a trial
+layout with L-shaped fences and no channels, and found the four faults that
+the following table lists. The loop, congestion, IR-drop and SRAM-hold cases
+held on that layout (worst loop path +57.4 ps at SS, one global-route edge
+one track over 50 um from the keep-out, VSS drop 1.63%, SRAM input hold
++16.1 ps at FF).
+
+===== ======== ================================== ======================================= =====================================
+ID    Severity Failing case                       Fix                                     Cover
+===== ======== ================================== ======================================= =====================================
+FP-1  high     The window one grid step beyond    Fences end 3.5 um inside the touching   the hot-spot check on R7 with its
+               the keep-out sheds the dead halo   range, with soft blockages 4.5 um wide  sign-off power table: touching
+               strip and gains cells pressed      along their outer edges                 window 1.309 mW against 1.238 mW
+               against the fence, so it is        (Specification, section 7.1)            for the hottest window apart, which
+               hottest (trial: 1.349 mW, 0.6 um                                           the check now prints
+               from the keep-out)
+FP-2  medium   The fenced stage was stated at     Figures taken again from the R6 power   the specification's figures
+               1.8 mW per 400 um2 of cells, the   table: 1.31 to 1.37 mW per 400 um2
+               power table gives 1.31 to 1.37     (Specification, section 7.1)
+FP-3  low      Legalization was said to keep the  Text corrected: about 350 of 4,250      reading of the placed database
+               fenced cells in place, 350 of each cells of each lane leave their fence,
+               lane leave their fence             half by less than 2 um
+FP-4  low      The capture and write registers of Not changed: they follow the            sign-off setup slack of the SRAM
+               ``u_ram_scratch`` lie up to 105 um scratch port's users at the keep-out,   paths (+465 ps at SS on R7 for
+               from its pin edge, not at the      and its paths keep over 400 ps of       ``u_ram_scratch``), stated as an
+               macro                              slack at SS; the figures rest on the    estimate of the typical-only model
+                                                  SRAM's typical-only model
+===== ======== ================================== ======================================= =====================================

@@ -472,10 +472,11 @@ and wires on M4 and above.
 The monitor must sit at the hot spot. The lanes dissipate most, and within a
 lane the derotation and despread stage of the correlator (registers
 ``sum_q``, ``block_q`` and ``residual_q`` of ``u_corr`` and the lane's
-``element_q``, with their fan-in cones) holds about 2.9 mW in 640 um2 of
-cells, 1.8 mW per 400 um2, against 0.8 to 1.2 mW per 400 um2 for the rest
-of the lane and 0.9 mW for a 20 x 20 um window over an SRAM with its
-channel. At global placement this stage of each lane is held in a
+``element_q``, with their fan-in cones) holds 2.1 to 2.2 mW in 638 um2 of
+cells in the workload power of layout R6, 1.31 to 1.37 mW per 400 um2 of
+cells. The rest of the lane comes to 0.5 to 1.2 mW per 400 um2 of cells,
+and a 20 x 20 um window over an SRAM and its channel holds about 0.9 mW. At
+global placement this stage of each lane is held in a
 U-shaped fence around the keep-out, lane 0 on its south half and lane 1 on
 its north half. The fences are found from the register names and their
 fan-in cones, and are given from the keep-out centre.
@@ -502,9 +503,9 @@ pressed against the fences, and at placement the hottest window lay one
 step beyond the keep-out. The west ends stop at x = 54.1 um, just east of the
 channel of ``u_ram_res_a``, and the east arms end at x = 96.1 um, 24 um short
 of the pin edge of ``u_ram_res_b``. The fences serve global placement only.
-Legalization keeps their cells in place, and
-the clock tree, the repair buffers and the rest of each lane are placed
-around them. The rest of the lanes lie next to their fences, the ingress at
+Legalization and repair move about 350 of the 4,250 fenced cells of each
+lane out of their fence, half of them by less than 2 um, and the clock tree
+and the repair buffers are placed among them. The rest of the lanes lie next to their fences, the ingress at
 the south-west, the egress at the south-east, and the sequencer, selector,
 configuration and control registers at the south centre next to their pins.
 
