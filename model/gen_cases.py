@@ -222,6 +222,8 @@ class Case:
         self.drain()
         self.read("REPORT_COUNT")
         self.read("DROP_COUNT")
+        self.read("CANCEL_LATENCY")
+        self.read("DECISION_LATENCY")
         self.lines.append(zm.record(zm.RECORD_END))
         self.check()
         with open(path, "w") as handle:

@@ -414,6 +414,13 @@ ADDRESS.update(ID=0x00, CONTROL=0x04, STATUS=0x08, IRQ_STATUS=0x0C, IRQ_ENABLE=0
                CANCEL_LATENCY=0x44, DECISION_LATENCY=0x48, REPORT_COUNT=0x4C,
                DROP_COUNT=0x50)
 
+# Both monitored latencies are fixed by the pipeline (specification 5.1).
+# The specification plans them only roughly, so these are the cycle counts
+# of the block at LANES = 2. A bundle without a cancellation pass leaves
+# CANCEL_LATENCY at 0, and every bundle has the load pass's decision.
+CANCEL_LATENCY_CYCLES = 20
+DECISION_LATENCY_CYCLES = 8
+
 
 def settings_from(registers):
     coefficients = (signed(registers[0x20], 10), signed(registers[0x20] >> 16, 10),
@@ -451,6 +458,8 @@ class Zaniah:
         self.occasion = None
         self.report_count = 0
         self.drop_count = 0
+        self.cancel_latency = 0
+        self.decision_latency = 0
         self.reports = []
 
     # AXI4-Lite
@@ -477,8 +486,11 @@ class Zaniah:
             return self.report_count & 0xFFFF
         if offset == ADDRESS["DROP_COUNT"]:
             return self.drop_count & 0xFFFF
-        if offset in (ADDRESS["STATUS"], ADDRESS["IRQ_STATUS"],
-                      ADDRESS["CANCEL_LATENCY"], ADDRESS["DECISION_LATENCY"]):
+        if offset == ADDRESS["CANCEL_LATENCY"]:
+            return self.cancel_latency
+        if offset == ADDRESS["DECISION_LATENCY"]:
+            return self.decision_latency
+        if offset in (ADDRESS["STATUS"], ADDRESS["IRQ_STATUS"]):
             raise ValueError(f"register 0x{offset:02X} depends on timing and is not modelled")
         return 0
 
@@ -545,6 +557,8 @@ class Zaniah:
                                 self.bundle_index, self.bundle_first)
         self.bundle = None
         self.report_count += 1
+        self.cancel_latency = CANCEL_LATENCY_CYCLES if report.detected else 0
+        self.decision_latency = DECISION_LATENCY_CYCLES
         self.reports.append(report)
         return report
 
