@@ -706,6 +706,52 @@ def case_config_phases(c):
                    "(-40, 120, 352, 120, -40) written with unused bits set; MAX_CANCEL 1")
 
 
+@case("Final bundles 1, 3, 5 and 7 PRBs past a multiple of eight")
+def case_carrier_odd(c):
+    # CARRIER_PRBS, FIRST_CRB, slot, scrambling identity, first bundle sent whole
+    occasions = [(9, 0, 1, 101, True), (11, 57, 6, 733, False), (13, 130, 11, 2, True),
+                 (15, 264, 16, 950, False), (17, 311, 19, 48, False), (23, 5, 8, 611, False)]
+    amplitudes = {1: 4200, 6: 3300}
+    for carrier, first_crb, slot, identity, whole in occasions:
+        c.pilot_values(cinit_set(slot, n_id=(identity, identity + 1)), first_crb, carrier)
+        c.apply()
+        final = (carrier - 1) // 8
+        for index in range(final):
+            if whole and index == 0:
+                report = c.bundle(ports(c, amplitudes), occasion_start=True)
+                expect_detected(report, [1, 6], in_order=False)
+            else:
+                c.comment(f"bundle start {c.starts}, dropped on its first beat")
+                c.send(3 if index == 0 else 1, 1, c.rng.getrandbits(128))
+        report = c.bundle(ports(c, amplitudes))
+        expect_detected(report, [1, 6], in_order=False)
+        assert report.bundle_index == final
+        assert zm.prb_offset(final, carrier) == carrier - 8 and carrier % 2
+    c.notes.append("Carriers of 9, 11, 13, 15, 17 and 23 PRBs. Each final bundle starts an odd "
+                   "number of PRBs after the bundle before it, so its pilots need a half step of "
+                   "12 bits. Bundles before the final one are sent whole or dropped on their "
+                   "first beat.")
+
+
+@case("Staged set unlike the defaults, never applied")
+def case_staged_unapplied(c):
+    c.pilot_values(cinit_set(2, n_id=(77, 78)), first_crb=33, carrier_prbs=17)
+    c.write("THRESHOLD", 0x00400000)
+    c.write("PORT_MASK", 0x01)
+    c.write("MAX_CANCEL", 2)
+    c.coefficients((-40, 120, 352, 120, -40))
+    amplitudes = {0: 4200, 3: 3300, 5: 2600}
+    for index in range(2):
+        report = c.bundle(ports(c, amplitudes), occasion_start=index == 0)
+        expect_detected(report, [0, 3, 5], in_order=False)
+    defaults = {offset: reset for offset, (_, _, reset) in zm.STAGED.items()}
+    assert c.block.applied == defaults and c.block.staged != defaults
+    c.read("THRESHOLD")
+    c.read("COEF_2_3")
+    c.notes.append("Every staged register differs from its default, and each would change the "
+                   "reports if it were applied. The applied pilot values stay 0.")
+
+
 # =============================================================================
 # Output
 # =============================================================================
