@@ -192,6 +192,11 @@ foreach port [$block getBTerms] {
       set direct 1
     }
   }
+  # An output that shares its net with another port would take that
+  # port's load into its timing model.
+  if {[$port getIoType] eq "OUTPUT" && [llength [$net getBTerms]] > 1} {
+    set direct 1
+  }
   if {!$direct} continue
   set label port_[regsub -all {[^A-Za-z0-9_]} $name _]
   if {[$port getIoType] eq "INPUT"} {
@@ -217,9 +222,13 @@ estimate_parasitics -placement
 # Balance of clk and lite_clk
 # ------------------------------------------------------------------
 # The lite_clk tree holds 600 sinks against 11,500 on clk and comes out
-# shorter. The registers at the crossings are compared by their mean
-# latency, and lite_clk is delayed at its root until it lies within
-# 30 ps of clk at both corners.
+# shorter, so it is delayed at its root. The registers at the crossings
+# are compared by their mean latency. On R7 a mean offset of 15.4 ps at
+# SS left the routed paths from lite_clk up to 30.2 ps early at their
+# capture and those into lite_clk within 16.6 ps, so the offset is aimed
+# at about 22 ps, between 16 and 30 ps. Buffers at the port add about
+# 22 ps each, and one at the tree's root, which drives a short wire
+# only, adds about 15 ps.
 proc crossing_registers {} {
   set found {clk {} lite_clk {}}
   foreach {from to} {lite_clk clk clk lite_clk} {
@@ -257,19 +266,73 @@ proc crossing_offsets {} {
   return $offsets
 }
 
-set lite_port  [$block findBTerm lite_clk]
-set lite_delay BUFx12_ASAP7_75t_L
-set offsets    [crossing_offsets]
+proc remove_delay {name} {
+  set buffer [[ord::get_db_block] findInst $name]
+  set input  [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  odb::dbInst_destroy $buffer
+  foreach iterm [$output getITerms] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
+proc lite_root {} {
+  set net [[[ord::get_db_block] findBTerm lite_clk] getNet]
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      error "cts: lite_clk has [llength $loads] loads ahead of its tree"
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match lite_clk_delay* [$inst getName]]} {
+      return [lindex $loads 0]
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+}
+
+set lite_port   [$block findBTerm lite_clk]
+set lite_delays {BUFx12_ASAP7_75t_L port 40.0
+                 BUFx12f_ASAP7_75t_L root 30.0}
+set offset_low  16.0
+set offset_high 30.0
+set offsets     [crossing_offsets]
+set index       0
 puts [format "cts: clk after lite_clk at the crossings by %.1f ps (SS), %.1f ps (FF)" {*}[dict values $offsets]]
-for {set index 0} {$index < 4 && [dict get $offsets slow] > 20.0} {incr index} {
-  insert_buffer -buffer_cell $lite_delay -net [get_nets [[$lite_port getNet] getName]] \
-    -buffer_name lite_clk_delay_$index -net_name lite_clk_delay_$index
-  estimate_parasitics -placement
-  set offsets [crossing_offsets]
-  puts [format "cts: clk after lite_clk at the crossings by %.1f ps (SS), %.1f ps (FF)" {*}[dict values $offsets]]
+foreach {cell where above} $lite_delays {
+  while {$index < 8 && [dict get $offsets slow] > $above} {
+    if {$where eq "port"} {
+      set buffer [insert_buffer -buffer_cell $cell -net [get_nets [[$lite_port getNet] getName]] \
+                    -buffer_name lite_clk_delay_$index -net_name lite_clk_delay_$index]
+    } else {
+      set root [lite_root]
+      set box  [[$root getInst] getBBox]
+      set buffer [insert_buffer -buffer_cell $cell \
+                    -load_pins [get_pins [[$root getInst] getName]/[[$root getMTerm] getName]] \
+                    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+                    -buffer_name lite_clk_delay_$index -net_name lite_clk_delay_$index]
+    }
+    estimate_parasitics -placement
+    set trial [crossing_offsets]
+    if {[dict get $trial slow] < $offset_low} {
+      remove_delay [get_full_name $buffer]
+      estimate_parasitics -placement
+      break
+    }
+    set offsets $trial
+    incr index
+    puts [format "cts: %s on lite_clk at the %s, clk after it by %.1f ps (SS), %.1f ps (FF)" $cell $where {*}[dict values $offsets]]
+  }
 }
 foreach corner {slow fast} {
-  if {abs([dict get $offsets $corner]) > 30.0} {
+  if {abs([dict get $offsets $corner]) > $offset_high} {
     error "cts: clk and lite_clk differ by [format %.1f [dict get $offsets $corner]] ps at the crossings ($corner)"
   }
 }
