@@ -979,11 +979,11 @@ module zaniah_tb;
   // Test: directed cases
   // =========================================================================
   task automatic test_cases();
-    string names [19] = '{"single_port", "six_ports", "eight_ports", "cover_wf", "cover_wt",
+    string names [21] = '{"single_port", "six_ports", "eight_ports", "cover_wf", "cover_wt",
                           "masked", "threshold_zero", "threshold_max", "max_cancel_0",
                           "max_cancel_7", "saturation", "band_edges", "occasions_rel15_rel16",
                           "carrier_last_bundle", "framing", "after_reset", "defaults_core",
-                          "report_stall", "config_phases"};
+                          "report_stall", "config_phases", "carrier_odd", "staged_unapplied"};
     start_up();
     foreach (names[i])
       fresh_case(names[i]);
@@ -1437,7 +1437,131 @@ module zaniah_tb;
     reg_check(REG_REPORT_COUNT, 32'h0);
   endtask
 
+  // APPLY of single_port against a rst_n pulse whose first low edge lies
+  // shift cycles from the APPLY's handshake. rst_n leaves both register
+  // sets alone, so the case stays bit-exact with its own pilot values.
+  task automatic apply_against_core_reset(input int shift);
+    localparam int APPLY_DELAY = 16;
+    int          index, stopped;
+    longint      start, delay, handshake, first_low, write_cycle, read_cycle;
+    logic [1:0]  write_response, read_response;
+    logic [31:0] data;
+
+    both_resets();
+    cycles(4);
+    load_case("single_port");
+    begin_case();
+    index = 0;
+    while (index < case_end && record_type(index) == REC_WRITE && records[index][39:32] != REG_CONTROL) begin
+      reg_write(records[index][39:32], records[index][31:0]);
+      index = index + 1;
+    end
+    if (record_type(index) != REC_WRITE)
+      fail("single_port has no APPLY ahead of its first beat");
+
+    // Handshake delay of a write offered from this lite_clk phase
+    lite_sync();
+    start = cycle;
+    lite_access(1'b1, REG_IRQ_ENABLE, 32'h0, 4'hF, 1'b0, 8'h00,
+                write_response, data, read_response, write_cycle, read_cycle);
+    delay = write_cycle - start;
+
+    // APPLY_DELAY is even, so the APPLY is offered from the same phase
+    lite_sync();
+    start     = cycle;
+    handshake = start + APPLY_DELAY + delay;
+    first_low = handshake + shift;
+    fork
+      begin
+        cycles(APPLY_DELAY);
+        lite_access(1'b1, REG_CONTROL, 32'h1, 4'hF, 1'b0, 8'h00,
+                    write_response, data, read_response, write_cycle, read_cycle);
+      end
+      begin
+        while (cycle < first_low - 1)
+          @(negedge clk);
+        rst_n = 1'b0;
+        cycles(RESET_CYCLES);
+        rst_n = 1'b1;
+      end
+    join
+    if (write_cycle != handshake)
+      fail($sformatf("APPLY accepted at cycle %0d, planned for %0d", write_cycle, handshake));
+    if (write_response !== RESP_OKAY)
+      fail($sformatf("APPLY against rst_n answered %b", write_response));
+
+    drive_case(index + 1, 1'b0, 1'b0, stopped);
+    finish_case();
+  endtask
+
+  // An APPLY that lite_rst_n meets at lite_clk edge count after the offer.
+  // The master withdraws whatever is open when the reset falls. Both sets
+  // must hold their defaults afterwards, whatever became of the APPLY, and
+  // no response may follow the reset.
+  task automatic apply_against_lite_reset(input int count);
+    bit aw_done, w_done, b_done;
+
+    both_resets();
+    cycles(4);
+
+    // Bit 0 of every field is set, so no staged value equals its default
+    for (logic [7:0] address = REG_THRESHOLD; address <= REG_CINIT_G1_L1; address = address + 8'd4) begin
+      random_config = xorshift(random_config);
+      reg_write(address, random_config | 32'h00010001);
+    end
+
+    while (lite_busy)
+      @(negedge clk);
+    lite_busy = 1'b1;
+    lite_sync();
+    s_axil_awaddr  = REG_CONTROL;
+    s_axil_wdata   = 32'h1;
+    s_axil_wstrb   = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid  = 1'b1;
+    s_axil_bready  = 1'b1;
+    aw_done = 1'b0;
+    w_done  = 1'b0;
+    b_done  = 1'b0;
+    for (int edges = 1; edges < count; edges++) begin
+      lite_sync();
+      if (l_b_fire) begin
+        b_done        = 1'b1;
+        s_axil_bready = 1'b0;
+        if (l_bresp !== RESP_OKAY)
+          fail($sformatf("APPLY answered %b", l_bresp));
+      end
+      if (l_aw_fire) begin
+        aw_done        = 1'b1;
+        s_axil_awvalid = 1'b0;
+      end
+      if (l_w_fire) begin
+        w_done        = 1'b1;
+        s_axil_wvalid = 1'b0;
+      end
+    end
+    lite_rst_n     = 1'b0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid  = 1'b0;
+    s_axil_bready  = 1'b0;
+    cycles(RESET_CYCLES);
+    lite_rst_n = 1'b1;
+
+    // A dropped request stays unanswered
+    for (int edges = 0; edges < 16; edges++) begin
+      lite_sync();
+      if (l_bvalid !== 1'b0)
+        fail($sformatf("bvalid after lite_rst_n met an APPLY at edge %0d", count));
+    end
+    lite_busy = 1'b0;
+    $display("APPLY met by lite_rst_n at edge %0d: accepted %b, answered %b", count, aw_done && w_done, b_done);
+
+    check_defaults();
+    run_case("staged_unapplied");
+  endtask
+
   task automatic test_resets();
+    int shifts [6] = '{-8, -7, -4, 0, 1, 2};
     start_up();
     core_reset_mid_traffic();
     lite_reset_mid_traffic();
@@ -1450,6 +1574,10 @@ module zaniah_tb;
     end
     report_then_core_reset();
     report_inside_lite_reset();
+    foreach (shifts[i])
+      apply_against_core_reset(shifts[i]);
+    for (int count = 2; count <= 6; count++)
+      apply_against_lite_reset(count);
   endtask
 
   // =========================================================================
