@@ -189,8 +189,13 @@ staged set into the applied set in one ``lite_clk`` cycle. The core copies
 applied set at the start of each load pass, and the pilot generator copies
 ``FIRST_CRB``, ``CARRIER_PRBS`` and the ``CINIT`` values when it accepts a
 beat with ``tuser`` = 3. A partly written set is therefore never used, and a
-write never changes a bundle in flight. ``lite_rst_n`` sets both sets to
-their defaults.
+write never changes a bundle in flight.
+
+``lite_rst_n`` sets both sets to their defaults. An ``APPLY`` write that is
+in progress when ``lite_rst_n`` falls gets no response, and both sets hold
+their defaults after the reset whether or not it was executed. ``rst_n``
+leaves both sets unchanged, so an ``APPLY`` written before, during or just
+after ``rst_n`` is used from the first occasion that starts after it.
 
 5.3 Map
 -------
