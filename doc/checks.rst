@@ -126,8 +126,10 @@ SAIF of the workload, with its scope in ``ACTIVITY_SCOPE``). Positions come
 from the DEF, and each instance spreads its power over the 2 um squares under
 it. A 20 x 20 um window slides on the 2 um grid, and the hottest one must
 touch the 15 x 15 um monitor keep-out centred at one third of the die width
-and half its height. Note that the table holds the SRAMs' Liberty power only,
-without the 3.5 mW per macro assumed for IR drop.
+and half its height. The check also prints the power of the hottest window
+that does not touch the keep-out, which gives the margin. Note that the table
+holds the SRAMs' Liberty power only, without the 3.5 mW per macro assumed for
+IR drop.
 
 9 Scan shift
 ============
