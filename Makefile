@@ -172,10 +172,25 @@ power-picture:
 # ------------------------------------------------------------------
 # Documents
 # ------------------------------------------------------------------
-.PHONY: pin-table
+.PHONY: pin-table integration-figures
 
 PIN_TABLE ?= doc/pins.rst
 
 pin-table:
 	@test -f $(DEF) || (echo "pin-table: no DEF $(DEF)"; exit 1)
 	python3 scripts/pin_table.py $(DEF) $(PIN_TABLE)
+
+# Clock, crossing, port and scan figures of the integration notes,
+# timed with the parasitics of the hand-off views
+FIGURE_SPEF ?= $(BUILD)/views/zaniah.spef
+FIGURES      = $(CHECKS)/integration
+
+integration-figures:
+	@mkdir -p $(FIGURES)
+	@for corner in $(CORNERS); do \
+	  log=$(FIGURES)/figures_$$corner.log; \
+	  CORNER=$$corner DB=$(DB) SPEF=$(FIGURE_SPEF) $(LAYOUT) scripts/integration_figures.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; echo "FAIL integration-figures: corner $$corner, see $$log"; exit 1; }; \
+	  grep -E '^(integration-figures|FIGURE|PASS|FAIL)' $$log; \
+	done
+	python3 scripts/check_scan_shift.py $(NETLIST) $(FIGURES)/chains.svh
