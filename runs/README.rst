@@ -25,6 +25,8 @@ R3    f7e5cd7    4     detailed route    +25.9  0     +6.5   0        0     19,8
 R4    40f55cb    2     detailed route    +15.9  0     +6.9   0        0     17,986
 R5    31cecf2    2     detailed route    +16.8  0     +7.2   0        0     --
 R6    3e890ea    2     detailed route    +31.5  0     +7.8   0        0     18,125
+R7    01069ab    2     detailed route    +30.8  0     +9.8   1        0     17,539
+R8    f9944a3    2     detailed route    +27.4  0     +9.0   1        0     17,542
 ===== ========== ===== ================= ====== ===== ====== ======== ===== ========
 
 2 Records
@@ -40,6 +42,13 @@ R6    3e890ea    2     detailed route    +31.5  0     +7.8   0        0     18,1
 - s2_frozen_signoff.rst: the sign-off of the frozen RTL, its IR-drop miss
   and the denser grid of R6.
 - s3_final_signoff.rst: the whole sign-off run of R6, and the open hot spot.
+- r7_hot_spot_and_hold.rst: the despread fences at the monitor, hold repair
+  at its causes, and sign-off run S4 on R7.
+- s5_closure_signoff.rst: the crossing balance of R8, and the whole sign-off
+  run S5 with every own check passing (run C2).
 
-Sign-off runs S1 to S3 read the layouts R4, R5 and R6. runs/signoff.csv holds
-the figures that the last recorded run wrote.
+Sign-off runs S1 to S5 read the layouts R4 to R8 in turn.
+WNS, hold and overflow of R7 and R8 are the flow's own figures after
+detailed routing and at global route (one edge one track over), and the
+sign-off figures are in the records. runs/signoff.csv holds the figures that
+the last recorded run, S5, wrote.
