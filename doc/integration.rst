@@ -18,10 +18,10 @@ grid, which lands on the block's M7 straps. Port functions and the register
 map are given in the Zaniah-SIC Interface, and the hand-off views in the
 Zaniah-SIC Hand-off Record, section 1.
 
-Every measured figure names its source. S3 is the whole sign-off run of
-layout R6 (Zaniah-SIC Runs), and 01069ab is the routed layout of that commit,
-which is newer than R6 and not yet in the run table. Pins and scan chains are
-the same on both layouts.
+Every measured figure names its source (Zaniah-SIC Runs). Layout R8 is the
+routed layout of commit 0c379aa, and sign-off run S5 is the whole sign-off run
+on it. The layout figures were measured on R8 by ``make integration-figures``
+and by the project's own checks, and the sign-off figures come from S5.
 
 2 Pins
 ======
@@ -49,32 +49,35 @@ carried by a level or a count that holds for at least one ``lite_clk``
 period, so the block has no synchronisers and no asynchronous inputs.
 
 The ``lite_clk`` tree holds about 600 sinks against 11,500 on ``clk`` and
-comes out shorter. Delay buffers at its root bring the crossing registers of
-the two trees within 30 ps of each other at SS and FF, and the clock check
-judges the routed layout against the same limit. A skew between the two pins
-adds to this offset one for one. The crossings have a full core period for
-setup, so the hold margin at FF sets the skew that the block tolerates. The
-following table gives the worst crossing slacks of 01069ab, read with
-extracted parasitics, 5% derates and the clock uncertainty of the constraints.
+comes out shorter. Delay buffers at its port and at its root bring the
+crossing registers of the two trees within 30 ps of each other at SS and FF,
+and the clock check judges the routed layout against the same limit. On
+layout R8 the largest skew across a crossing is -23.5 ps at SS and -15.8 ps
+at FF, with the ``lite_clk`` register clocked earlier. A skew between the two
+pins adds to this offset one for one. The crossings have a full core period
+for setup, so the hold margin at FF sets the skew that the block tolerates.
+The following table gives the worst crossing slacks of layout R8, read with
+the parasitics of the hand-off views, 5% derates and the clock uncertainty of
+the constraints.
 
 ================== ============ ============ ============ ============
 Crossing           Setup, SS    Hold, SS     Setup, FF    Hold, FF
 ================== ============ ============ ============ ============
-clk to lite_clk    +291.4 ps    +47.8 ps     +578.1 ps    +14.5 ps
-lite_clk to clk    +116.5 ps    +68.0 ps     +504.5 ps    +29.2 ps
+clk to lite_clk    +282.8 ps    +55.1 ps     +575.6 ps    +18.2 ps
+lite_clk to clk    +126.0 ps    +77.6 ps     +509.3 ps    +30.9 ps
 ================== ============ ============ ============ ============
 
 A late ``lite_clk`` takes its skew from the hold slack of the crossings into
 ``lite_clk`` and from the setup slack of those out of it. An early one takes
 it from the other two. The rising edge of ``lite_clk`` must therefore reach
-its pin at most 14 ps after and at most 29 ps before that of ``clk``.
+its pin at most 18 ps after and at most 30 ps before that of ``clk``.
 
 3.2 Insertion delay
 -------------------
 
-The following table gives the insertion delay of each tree, measured by the
-clock check (Zaniah-SIC Layout and Netlist Checks, section 7) with clocks
-propagated and the derates removed. Insertion is the latest rising-edge
+The following table gives the insertion delay of each tree with clocks
+propagated and the derates removed, as the clock check (Zaniah-SIC Layout and
+Netlist Checks, section 7) measures it. Insertion is the latest rising-edge
 arrival at a sink, and the mean is taken over the registers, as the port
 budgets of section 8.2 take it.
 
@@ -82,15 +85,15 @@ budgets of section 8.2 take it.
 Clock      Corner Insertion    Mean at the   Skew       Source
                                registers
 ========== ====== ============ ============= ========== =========
-clk        SS     247.3 ps     220.2 ps      118.9 ps   01069ab
-lite_clk   SS     225.4 ps     218.3 ps      16.3 ps    01069ab
-clk        FF     146.0 ps     130.4 ps      69.1 ps    01069ab
-lite_clk   FF     135.8 ps     130.2 ps      12.3 ps    01069ab
+clk        SS     247.81 ps    220.38 ps     119.99 ps  R8
+lite_clk   SS     218.85 ps    211.60 ps     16.45 ps   R8
+clk        FF     146.31 ps    130.65 ps     69.89 ps   R8
+lite_clk   FF     131.70 ps    126.13 ps     12.20 ps   R8
 ========== ====== ============ ============= ========== =========
 
-The earliest ``clk`` sinks are the six SRAM clock pins (128 to 166 ps at SS),
-which are clocked ahead of their registers on purpose to save hold buffers on
-their inputs. They account for most of the ``clk`` skew.
+The earliest ``clk`` sinks are the six SRAM clock pins (128 to 165 ps at SS,
+76 to 102 ps at FF), which are clocked ahead of their registers on purpose to
+save hold buffers on their inputs. They account for most of the ``clk`` skew.
 
 4 Resets
 ========
@@ -117,8 +120,10 @@ After ``rst_n`` the ingress discards beats until one carries both
 file keeps its values.
 
 While ``lite_rst_n`` is low, the AXI4-Lite slave accepts no request and
-drives no response, and a request in progress is dropped. The core finishes
-its bundle with its shadow set, and the next load pass copies the defaults.
+drives no response, and a request in progress is dropped. An ``APPLY`` write
+in progress gets no response, and both register sets hold their defaults
+after the reset whether or not it was executed. The core finishes its bundle
+with its shadow set, and the next load pass copies the defaults.
 
 Each domain passes its reset state to the other as a level, so a reset of one
 domain neither invents nor loses an interrupt event. Both pins also reach the
@@ -138,7 +143,7 @@ port budgets of the shift mode apply (section 8.2). Clock gates take
 has no capture mode of its own, only the functional and shift modes.
 
 The following table gives the chains, traced by the scan check (Zaniah-SIC
-Layout and Netlist Checks, section 9) from the final netlist of 01069ab.
+Layout and Netlist Checks, section 9) from the final netlist of layout R8.
 
 ================================= ============ =========== ==============
 Chains                            Clock        Flip-flops  Polarity
@@ -203,11 +208,15 @@ of the supply, and the power behind it.
 ================================ ============== ============ ======
 Figure                           Limit          Measured     Source
 ================================ ============== ============ ======
-Static IR drop, VSS              3%             1.75%        S3
-Static IR drop, VDD              3%             1.67%        S3
-SRAM power in the IR analysis    >= 21.0 mW     21.14 mW     S3
-Block power, workload at TT      none           44.95 mW     S3
+Static IR drop, VSS              3%             1.90%        S5
+Static IR drop, VDD              3%             1.78%        S5
+SRAM power in the IR analysis    >= 21.0 mW     21.11 mW     S5
+Block power, workload at TT      none           44.40 mW     S5
 ================================ ============== ============ ======
+
+On both rails the largest drop lies near the north edge, at the clock
+buffer of ``u_ram_est_1`` at about (170.0, 141.6) um, north of the last M8
+strap at y = 125 um.
 
 Each SRAM counts 3.5 mW in the analysis. Its Liberty view gives 3.03 mW of
 clock-pin power at 1.125 GHz and 0.13 mW of leakage, so 0.35 mW is added to
@@ -233,14 +242,17 @@ Inside the block           no cells and no M1 to M3 over the blockage, M1 and
                            M2 rails cut. M4 and above cross it.
 LEF abstract               M1 to M3 open over the 15 x 15 um keep-out, the
                            halo covered. M4 to M7 covered over the whole die.
-Hottest 20 x 20 um window  |hot-window-power|, |hot-window-position|
-Distance to the keep-out   |hot-window-distance|
+Hottest 20 x 20 um window  1.298 mW, (76.0, 48.0) to (96.0, 68.0)
+Distance to the keep-out   0 um (touching)
+Hottest window elsewhere   1.218 mW
 ========================== ===================================================
 
 The derotation and despread logic of both lanes is held around the keep-out
 at global placement (Zaniah-SIC Specification, section 7.1). The hottest
-window and its distance are taken from the power map of the final run. A
-window touches the keep-out at a distance of 0 um.
+windows were found by the hot-spot check (Zaniah-SIC Layout and Netlist
+Checks, section 8) on layout R8, with the instance power of sign-off run S5.
+A window touches the keep-out at a distance of 0 um, and the hottest window
+elsewhere is the hottest one that does not touch it.
 
 8 Timing views
 ==============
@@ -263,7 +275,22 @@ Model                Corner Cells and SRAM
 Each model is written in a session of its own, so that neither corner lends
 the other its delays. Both come from the functional constraints with the
 ``set_driving_cell`` line removed, so no arc holds the delay of a port
-driver. The parent's own drivers and loads then time the pins.
+driver. The parent's own drivers and loads then time the pins. Read back
+with the port budgets, every port slack of each model of layout R8 lies
+within +5 and -10 ps of the block's own (Zaniah-SIC Hand-off Record,
+section 1).
+
+The following table gives the worst slacks of the block in sign-off run S5,
+with extracted parasitics, derates and clock uncertainty.
+
+================================ ============ ======
+Slack                            Worst        Source
+================================ ============ ======
+Setup, functional mode, SS       +35.7 ps     S5
+Hold, functional mode, FF        +8.9 ps      S5
+Setup, shift mode, SS            +2.50 ns     S5
+Hold, shift mode, FF             +8.9 ps      S5
+================================ ============ ======
 
 8.2 Port budgets
 ----------------
@@ -288,29 +315,33 @@ In the constraints each input is driven by a ``BUFx4_ASAP7_75t_L`` and each
 output is loaded with 5 fF. The clock uncertainty is 25 ps for setup and 8 ps
 for hold, and cells and nets carry 5% derates. Every delay counts from the
 mean arrival of its clock at the block's registers (section 3.2), not from the
-clock pin. A parent whose registers are balanced to that arrival can use the
-delays as its own budgets.
+clock pin. In sign-off run S5 every register at a port lies within 10 ps of
+that mean at every corner. A parent whose registers are balanced to that
+arrival can use the delays as its own budgets.
 
 8.3 Inputs with logic before the first register
 -----------------------------------------------
 
-Every output is driven by a register through a port buffer. Every other
+Every output is driven by a register through a port buffer of its own,
+which drives no other port. Most port buffers are inverters, because the scan
+flip-flops have only an inverting output. ``s_axil_wready`` carries the same
+value as ``s_axil_awready`` and is buffered from that port's net. Every other
 input meets a register behind its port buffer, directly or through the
-handshake logic of its interface, with more than 190 ps of setup slack at SS.
+handshake logic of its interface, with at least 192 ps of setup slack at SS.
 Three inputs reach deeper logic first. ``m_axis_tready`` drives the egress
 pop logic and the load enable of its output registers. ``rst_n`` and
 ``lite_rst_n`` are combined with their registered copies into the reset of
 the port units (ingress and egress, and the AXI4-Lite slave with its register
 file), so that the port registers clear at the first edge that samples the
-pin low. The following table gives their paths on 01069ab.
+pin low. The following table gives their paths on layout R8.
 
 ================== ======== ============= =========== ============ ==========
 Port               Budget   Inside, SS    Setup       Latest       Hold
                                           slack, SS   arrival      slack, FF
 ================== ======== ============= =========== ============ ==========
-``m_axis_tready``  445 ps   264 ps        +91.1 ps    536 ps       +26.6 ps
-``rst_n``          444 ps   281 ps        +77.7 ps    521 ps       +27.7 ps
-``lite_rst_n``     890 ps   425 ps        +385.3 ps   1,275 ps     +18.8 ps
+``m_axis_tready``  445 ps   268 ps        +83.3 ps    528 ps       +24.6 ps
+``rst_n``          444 ps   288 ps        +64.0 ps    508 ps       +22.3 ps
+``lite_rst_n``     890 ps   426 ps        +383.7 ps   1,274 ps     +22.7 ps
 ================== ======== ============= =========== ============ ==========
 
 The path inside runs from the pin to the register input, with the port
@@ -330,17 +361,13 @@ SRAM power and the IR drop of section 6.3.
 9 Open items
 ============
 
-The block is not signed off. The following items are open.
+Sign-off run S5 passed every check that applies to the block, and the
+project's own checks and their self-tests passed on layout R8. The block
+closes with the figures of S5, and the README states whether it is released.
+The following weaknesses remain.
 
-- Hot spot. On R6 the hottest window (1.194 mW) lay 71.1 um from the
-  keep-out, and the check failed. 01069ab holds the lanes around the
-  keep-out. Its figures of section 7 come from the final run.
-- Crossing skew. The clock check measures -30.2 ps at SS on 01069ab, 0.2 ps
-  over its limit of 30 ps, and -16.5 ps at FF.
-- Sources. The clock, scan and port figures are of 01069ab, and the IR and
-  power figures of R6. Both are replaced by those of the final run.
-- Testbench. Six mutants survive within the bars of the mutant check.
-
-.. |hot-window-power| replace:: *power to be filled from the final run*
-.. |hot-window-position| replace:: *position to be filled from the final run*
-.. |hot-window-distance| replace:: *to be filled from the final run*
+- Estimates. The timing figures on SRAM paths, the SRAM power and the IR drop
+  rest on the SRAM's typical-only view (section 8.4).
+- Testbench. Two mutants survive within the bars of the mutant check. By the
+  reasoning of the Zaniah-SIC Testbench, section 5, no test at the ports or
+  registers can kill them, but neither is proved equivalent.
