@@ -19,9 +19,9 @@ map are given in the Zaniah-SIC Interface, and the hand-off views in the
 Zaniah-SIC Hand-off Record, section 1.
 
 Every measured figure names its source (Zaniah-SIC Runs). Layout R8 is the
-routed layout of commit 0c379aa, and sign-off run S5 is the whole sign-off run
-on it. The layout figures were measured on R8 by ``make integration-figures``
-and by the project's own checks, and the sign-off figures come from S5.
+final routed layout, and sign-off run S5 is the whole sign-off run on it. The
+layout figures were measured on R8 by ``make integration-figures`` and by the
+project's own checks, and the sign-off figures come from S5.
 
 2 Pins
 ======
