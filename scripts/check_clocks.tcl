@@ -89,9 +89,7 @@ if {$spef ne ""} {
   if {![file isfile $spef]} {
     fail_check "no parasitics file '$spef'"
   }
-  sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
   read_spef $spef
-  sta::set_path_divider /
   set source "parasitics from $spef"
 } elseif {$routed} {
   set extracted [file rootname $database]_clocks.spef

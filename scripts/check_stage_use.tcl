@@ -80,10 +80,7 @@ if {$spef ne ""} {
   if {![file isfile $spef]} {
     fail_check "no parasitics file '$spef'"
   }
-  set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
-  sta::set_path_divider $divider
   read_spef $spef
-  sta::set_path_divider /
   set source "parasitics from $spef"
 } elseif {$routed} {
   set extracted [file rootname $database]_stage_use.spef
