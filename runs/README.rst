@@ -46,8 +46,11 @@ R8    f9944a3    2     detailed route    +27.4  0     +9.0   1        0     17,5
   at its causes, and sign-off run S4 on R7.
 - s5_closure_signoff.rst: the crossing balance of R8, and the whole sign-off
   run S5 with every own check passing (run C2).
+- s6_release.rst: ``make signoff`` from a clean checkout (S6) and the release
+  run (S7) of release 1.0.
 
-Sign-off runs S1 to S5 read the layouts R4 to R8 in turn.
+Sign-off runs S1 to S5 read the layouts R4 to R8 in turn, and S6 and S7 the
+clean rebuild of R8.
 WNS, hold and overflow of R7 and R8 are the flow's own figures after
 detailed routing and at global route (one edge one track over), and the
 sign-off figures are in the records. runs/signoff.csv holds the figures that
