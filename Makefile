@@ -3,9 +3,13 @@
 # Build of the Zaniah-SIC block
 # ------------------------------------------------------------------
 
-THREADS ?= 8
-BUILD   ?= build/zaniah
-RTL     ?= $(filter-out %_model.v,$(sort $(wildcard rtl/*.v)))
+THREADS   ?= 8
+BUILD     ?= build/zaniah
+RTL       ?= $(filter-out %_model.v,$(sort $(wildcard rtl/*.v)))
+
+# The layout scripts read the ASAP7 platform from the flow's folder.
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 
 include tools/tools.mk
 
