@@ -64,6 +64,38 @@ check-hotspot:
 	  $(LAYOUT) scripts/check_hotspot.tcl
 
 # ------------------------------------------------------------------
+# Power breakdown
+# ------------------------------------------------------------------
+# Not part of checks. The sign-off's activity file is read at the
+# typical corner only, and a named file that is missing stops the run.
+# ACTIVITY already names the hot-spot check's dump, so the file has a
+# variable of its own.
+.PHONY: power-breakdown
+
+CORNERS_POWER  ?= TT SS
+SPEF_DIR       ?= build/signoff/zaniah/parasitics
+POWER_ACTIVITY ?= build/signoff/zaniah/activity/activity.tcl
+
+power-breakdown:
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	for corner in $(CORNERS_POWER); do \
+	  activity=; \
+	  if [ $$corner = TT ]; then activity=$(POWER_ACTIVITY); fi; \
+	  CORNER=$$corner DB=$(DB) SPEF=$(SPEF_DIR)/$$corner.spef ACTIVITY=$$activity \
+	    REPORT=$(CHECKS)/power_breakdown_$$corner.rpt $(LAYOUT) scripts/power_breakdown.tcl || status=1; \
+	done; \
+	exit $$status
+
+# Ungated register groups of the final netlist by workload activity
+.PHONY: gating-candidates
+
+gating-candidates:
+	@mkdir -p $(CHECKS)
+	python3 scripts/gating_candidates.py $(NETLIST) $(POWER_ACTIVITY) > $(CHECKS)/gating_candidates.rpt
+	@tail -3 $(CHECKS)/gating_candidates.rpt
+
+# ------------------------------------------------------------------
 # Simulation checks
 # ------------------------------------------------------------------
 # Cell models come from the slow Liberty at run time. The clock gate
