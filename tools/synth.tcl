@@ -31,8 +31,8 @@ read_lef $platform_dir/lef/fakeram_256x128.lef
 # ------------------------------------------------------------------
 # Every flop must have a scan twin (DFFHQN to SDFH), so the flops
 # with a Q output, an asynchronous set or clear, and latches are
-# barred. Flops stay LVT. Scan flops and clock gates come later or
-# by instance.
+# barred. Flops stay LVT. Scan flops come later, and clock gates
+# come by instance or by the gating below.
 set_dont_use {
   *x1p*_ASAP7_75t_*  *xp*_ASAP7_75t_*
   DFFHQx4_*  DFFLQx4_*  DFFLQN*  DFFASRHQN*  DHL*  DLL*
@@ -50,6 +50,27 @@ set_thread_count $threads
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_cells
+
+# Registers with an enable that hold their value on most cycles of the
+# workload get inferred clock gates, at least 8 bits and at most 32
+# behind each. The groups are those of the gating candidates report
+# (scripts/gating_candidates.py), less the four status counts that
+# lite_clk reads: behind gates of their own they were clocked up to
+# 30 ps after the lite_clk registers that capture them. The flow ties
+# each new gate's test enable to scan_en.
+set gated_registers {
+  u_pilot.base_q                u_pilot.generator_q           u_pilot.jump_remaining_q
+  u_pilot.carrier_prbs_q        u_egress.queue_q              u_egress.energy_q
+  u_egress.tdata_q              u_egress.header_q             u_egress.order_q
+  u_egress.issue_beat_q         u_ram_rx.read_data_q          u_ram_res_a.read_data_q
+  u_ram_res_b.read_data_q       u_ram_est_0.read_data_q       u_ram_est_1.read_data_q
+  u_ram_scratch.read_data_q     u_regs.read_data_q            u_selector.detection_order_q
+  u_sequencer.cancel_largest_q  u_sequencer.cancel_timer_q    u_sequencer.decision_largest_q
+  u_sequencer.decision_timer_q  u_sequencer.pending_q         u_sequencer.write_count_q
+}
+set gate_cell ICGx1_ASAP7_75t_R
+unset_dont_use $gate_cell
+set_clock_gating -cells $gate_cell -min_bits 8 -max_bits 32 $gated_registers
 
 read_rtl -top zaniah {*}$sources
 link_design zaniah
