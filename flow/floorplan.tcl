@@ -39,21 +39,15 @@ foreach inst [$block getInsts] {
     set cell_area  [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
+# The outline was sized when the RTL was frozen, at 54% of the core
+# for cells and macros at 3:2, and stays fixed since, so later RTL and
+# synthesis changes leave the macros, fences and feed points in place.
+set die_width   $outline_width
+set die_height  $outline_height
+set core_width  [expr {$die_width - 2.0 * $core_margin}]
+set core_height [expr {$die_height - 2.0 * $core_margin}]
 
-# The die is 3:2 with the margin included. Rows give the height, and
-# the width follows from the aspect on the site grid.
-set die_height  [expr {sqrt($core_target / $aspect)}]
-for {set step 0} {$step < 3} {incr step} {
-  set core_height [snap [expr {$die_height - 2.0 * $core_margin}] $row_height]
-  set core_width  [snap [expr {$aspect * ($core_height + 2.0 * $core_margin) - 2.0 * $core_margin}] $core_step_x]
-  set die_height  [expr {$die_height * sqrt($core_target / ($core_width * $core_height))}]
-}
-set die_width   [expr {$core_width + 2.0 * $core_margin}]
-set die_height  [expr {$core_height + 2.0 * $core_margin}]
-
-puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.1f um2 at %.0f%%" \
-        $cell_area $macro_area $core_target [expr {100.0 * $utilization}]]
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 puts [format "Floorplan: core %.3f x %.3f um, die %.3f x %.3f um, aspect %.3f, utilization %.2f%%" \
         $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}] \
         [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -32,8 +32,8 @@ set func_sdc         constraints/func.sdc
 # ------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------
-set utilization      0.54
-set aspect           1.5
+set outline_width    216.432
+set outline_height   144.180
 set core_margin      2.16
 set site             asap7sc7p5t
 set row_height       0.270

@@ -15,7 +15,11 @@ import subprocess
 import sys
 from collections import defaultdict
 
-UTILIZATION = (53.0, 55.0)
+# The outline was fixed at RTL freeze, from 54% of the core for the
+# frozen netlist. Later netlists may fill less of it, never more than
+# 55%.
+OUTLINE = (216.432, 144.180)
+MAX_UTILIZATION = 55.0
 ASPECT = (1.5, 0.01)
 MONITOR_SIZE = 15.0
 MONITOR_BLOCKAGE = 19.0
@@ -179,12 +183,14 @@ def check_outline(design, floorplan, sizes):
     cells = area(sizes, floorplan["components"], lambda m: not m.startswith("TAPCELL") and not m.startswith("fakeram"))
     macros = area(sizes, floorplan["components"], lambda m: m.startswith("fakeram"))
     utilization = 100.0 * (cells + macros) / core
-    if UTILIZATION[0] <= utilization <= UTILIZATION[1]:
+    if utilization <= MAX_UTILIZATION:
         note(f"utilization at the floorplan {utilization:.2f}%")
     else:
-        fail(f"utilization at the floorplan {utilization:.2f}%, outside {UTILIZATION[0]} to {UTILIZATION[1]}%")
+        fail(f"utilization at the floorplan {utilization:.2f}%, over {MAX_UTILIZATION}%")
     width = design["die"][2] - design["die"][0]
     height = design["die"][3] - design["die"][1]
+    if abs(width - OUTLINE[0]) > 0.001 or abs(height - OUTLINE[1]) > 0.001:
+        fail(f"die {width:.3f} x {height:.3f} um is not the outline {OUTLINE[0]} x {OUTLINE[1]} um")
     aspect = width / height
     if abs(aspect - ASPECT[0]) <= ASPECT[0] * ASPECT[1]:
         note(f"die {width:.3f} x {height:.3f} um, aspect {aspect:.3f}")
