@@ -24,13 +24,6 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
 # ------------------------------------------------------------------
-# Mode
-# ------------------------------------------------------------------
-# scan_en is high through the shift, so every flop takes SI and every
-# clock gate is held open. Functional paths are timed in func.
-set_case_analysis 1 [get_ports scan_en]
-
-# ------------------------------------------------------------------
 # Drivers and loads
 # ------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -56,8 +49,10 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set lite [at_mean_arrival lite_clk]
 
-# Core ports and the clk chains
-set core_in  [concat [get_ports -filter "direction == input"  {s_axis_* m_axis_*}] [get_ports rst_n]]
+# Core ports and the clk chains. scan_en is timed as an input here,
+# with no case analysis, so that its change between shift and capture
+# and its buffer tree are checked at every SE pin and clock gate.
+set core_in  [concat [get_ports -filter "direction == input"  {s_axis_* m_axis_*}] [get_ports {rst_n scan_en}]]
 set core_out [get_ports -filter "direction == output" {s_axis_* m_axis_*}]
 for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_in  [get_ports "scan_in\[$chain\]"]

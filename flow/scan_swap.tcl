@@ -38,6 +38,28 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# Synthesis ties the test enable of the gates that it infers low. It
+# joins scan_en too, or shift would leave their registers unclocked.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set pin  [$inst findITerm SE]
+  set net  [$pin getNet]
+  set tied 0
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+  }
+  if {!$tied} continue
+  $pin disconnect
+  $pin connect $scan_enable
+  incr gates
+}
+puts "scan_swap: $gates inferred clock gates take scan_en"
+
 set left 0
 foreach inst [$block getInsts] {
   if {[string match DFF* [[$inst getMaster] getName]]} {
