@@ -14,7 +14,8 @@ CORNERS   = SS FF
 # ------------------------------------------------------------------
 $(eval $(call stamp,8_cts,flow/cts.tcl flow/scan_order.tcl $(COMMON) constraints/func.sdc $(STAMPS)/7_placed.hash))
 $(eval $(call stamp,10_droute,flow/route.tcl $(COMMON) $(STAMPS)/8_cts.hash))
-$(eval $(call stamp,final,flow/finish.tcl $(COMMON) constraints/func.sdc $(STAMPS)/10_droute.hash))
+$(eval $(call stamp,10_vt,flow/vt_swap.tcl $(COMMON) constraints/func.sdc $(STAMPS)/10_droute.hash))
+$(eval $(call stamp,final,flow/finish.tcl $(COMMON) constraints/func.sdc $(STAMPS)/10_vt.hash))
 $(eval $(call stamp,eco,flow/eco.tcl $(COMMON) $(STAMPS)/final.hash))
 
 # ------------------------------------------------------------------
@@ -22,7 +23,14 @@ $(eval $(call stamp,eco,flow/eco.tcl $(COMMON) $(STAMPS)/final.hash))
 # ------------------------------------------------------------------
 $(eval $(call stage,8_cts,cts,$(BUILD)/7_placed.odb))
 $(eval $(call stage,10_droute,route,$(BUILD)/8_cts.odb))
-$(eval $(call stage,final,finish,$(BUILD)/10_droute.odb))
+$(eval $(call stage,final,finish,$(BUILD)/10_droute.odb $(BUILD)/10_vt_swap.tsv))
+
+# The swap list is the stage's result, since its session holds the
+# extracted wires and the routed layout is kept as it is.
+$(BUILD)/10_vt_swap.tsv: $(STAMPS)/10_vt.hash $(BUILD)/10_droute.odb
+	@mkdir -p $(LOGS)
+	$(LAYOUT) flow/vt_swap.tcl > $(LOGS)/10_vt.log 2>&1 || (tail -20 $(LOGS)/10_vt.log; exit 1)
+	@if $(LAYOUT_WARNINGS) $(LOGS)/10_vt.log; then echo "10_vt: constraints or objects not found"; rm -f $@; exit 1; fi
 $(eval $(call stage,eco,eco,$(BUILD)/final.odb))
 
 $(BUILD)/final.def: $(BUILD)/final.odb ;

@@ -101,16 +101,22 @@ foreach inst [$block getInsts] {
 # routed on M4 to M7, so M5 is the nearer estimate.
 set_wire_rc -clock -layer M5
 
-set cts_buffers  {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts_root     BUFx16f_ASAP7_75t_L
+# Buffers are sized by their loads against the 60 ps slew aim. On R8,
+# with BUFx12 and larger alone, each leaf drove 23 to 26 sinks with
+# slews of 25 to 40 ps, and the tree took 4.5 mW on the workload.
+set cts_buffers  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+                  BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_leaves   {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set cts_root     {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_skew     25
 set cts_slew     60
 
 clock_tree_synthesis \
-  -buf_list   $cts_buffers \
-  -root_buf   $cts_root \
-  -max_skew   $cts_skew \
-  -max_slew   $cts_slew
+  -buf_list               $cts_buffers \
+  -sink_clustering_buffer $cts_leaves \
+  -root_buf               $cts_root \
+  -max_skew               $cts_skew \
+  -max_slew               $cts_slew
 
 # ------------------------------------------------------------------
 # SRAM clocks on the register tree
@@ -213,10 +219,14 @@ puts "cts: $buffered ports buffered"
 # Constraints with the tree
 # ------------------------------------------------------------------
 # Port budgets count from the mean arrival at the registers, which
-# the constraints read once the tree is built.
+# the constraints read once the tree is built and its wires are
+# estimated, as the sign-off reads them with its parasitics. Read
+# before the estimate, they took a reference register up to 28 ps
+# away from the mean on R11, and input hold was repaired far past
+# what the routed layout needed.
 set ::clock_tree_built 1
-read_sdc $func_sdc
 estimate_parasitics -placement
+read_sdc $func_sdc
 
 # ------------------------------------------------------------------
 # Balance of clk and lite_clk
@@ -341,11 +351,90 @@ report_clock_latency -digits 1
 report_clock_skew -digits 1
 
 # ------------------------------------------------------------------
+# scan_en in shift
+# ------------------------------------------------------------------
+# In the shift mode scan_en is timed from the port with a minimum
+# budget of 0 against the mean clock arrival, so it has to reach the
+# latest SE pins after their clock, where its bare tree came 42 ps
+# early at SS on R8. Delay buffers go in at the port until every
+# scan_en path holds the hold margin at both corners. Functional
+# timing keeps scan_en at 0 again afterwards.
+proc scan_en_hold {} {
+  set slacks {}
+  foreach corner {slow fast} {
+    set path [lindex [find_timing_paths -from [get_ports scan_en] -path_delay min -corner $corner] 0]
+    lappend slacks [expr {$path eq "" ? 1e30 : [get_property $path slack]}]
+  }
+  return $slacks
+}
+
+set scan_en_delay BUFx4_ASAP7_75t_R
+unset_case_analysis [get_ports scan_en]
+set_input_delay 0   -min {*}[at_mean_arrival clk] [get_ports scan_en]
+set_input_delay 444 -max {*}[at_mean_arrival clk] [get_ports scan_en]
+set slacks [scan_en_hold]
+puts [format "cts: scan_en hold slack %.1f ps (SS), %.1f ps (FF)" {*}$slacks]
+for {set index 0} {$index < 8 && [tcl::mathfunc::min {*}$slacks] < $hold_margin} {incr index} {
+  set port_net [[$block findBTerm scan_en] getNet]
+  set buffer [insert_buffer -buffer_cell $scan_en_delay -net [get_nets [$port_net getName]] \
+                -buffer_name scan_en_delay_$index -net_name scan_en_delay_$index]
+  set_dont_touch $buffer
+  estimate_parasitics -placement
+  set slacks [scan_en_hold]
+  puts [format "cts: %s on scan_en, hold slack %.1f ps (SS), %.1f ps (FF)" $scan_en_delay {*}$slacks]
+}
+if {[tcl::mathfunc::min {*}$slacks] < $hold_margin} {
+  error "cts: scan_en misses hold in shift by [format %.1f [tcl::mathfunc::min {*}$slacks]] ps"
+}
+set_case_analysis 0 [get_ports scan_en]
+
+# ------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------
 set cts_setup_margin 10
 
+# Inputs have a minimum budget of 0 against the mean clock arrival, so
+# a bit needs about 30 ps at FF between its port and a register that
+# is clocked late. On R9 that took 521 hold buffers at the input stream
+# alone. The port buffer takes the delay instead: it steps to slower
+# cells while hold misses at FF and setup through it keeps the margin.
+set port_ladder {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
+                 HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set stepped 0
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "INPUT" || [$port getNet] eq "NULL"} continue
+  set inst NULL
+  foreach iterm [[$port getNet] getITerms] {
+    if {[string match port_* [[$iterm getInst] getName]]} {
+      set inst [$iterm getInst]
+    }
+  }
+  if {$inst eq "NULL"} continue
+  set output [get_pins [$inst getName]/Y]
+  set step   [lsearch $port_ladder [[$inst getMaster] getName]]
+  $inst setDoNotTouch 0
+  while {$step >= 0 && $step < [llength $port_ladder] - 1 && [get_property $output slack_min] < $hold_margin} {
+    set old [$inst getMaster]
+    $inst swapMaster [[ord::get_db] findMaster [lindex $port_ladder [incr step]]]
+    if {[get_property $output slack_max] < $cts_setup_margin} {
+      $inst swapMaster $old
+      break
+    }
+    incr stepped
+  }
+  $inst setDoNotTouch 1
+}
+puts "cts: $stepped steps of input port buffers for hold"
+
 repair_timing -setup -setup_margin $cts_setup_margin
+
+# LVT cells with slack to spare take RVT before hold repair, so that
+# their longer delays do part of the hold work. The guard band covers
+# the change from the placement estimate to global routes, which cost
+# the worst path 33 ps on R12.
+set cts_vt_guard 40
+swap_vt L R $cts_vt_guard
+
 repair_hold $hold_margin
 
 detailed_placement

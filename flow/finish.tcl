@@ -16,6 +16,29 @@ read_libraries
 read_db $build_dir/10_droute.odb
 read_constraints
 
+# ------------------------------------------------------------------
+# Threshold voltage swaps
+# ------------------------------------------------------------------
+set block   [ord::get_db_block]
+set channel [open $build_dir/10_vt_swap.tsv]
+set swapped 0
+foreach line [split [string trim [read $channel]] \n] {
+  if {$line eq ""} continue
+  lassign [split $line \t] name master
+  set inst [$block findInst $name]
+  set cell [[ord::get_db] findMaster $master]
+  if {$inst eq "NULL" || $cell eq "NULL"} {
+    error "finish: swap '$line' names no instance or master"
+  }
+  if {[[$inst getMaster] getWidth] != [$cell getWidth]} {
+    error "finish: $master does not fit the footprint of $name"
+  }
+  $inst swapMaster $cell
+  incr swapped
+}
+close $channel
+puts "finish: $swapped threshold voltage swaps"
+
 write_db      $build_dir/final.odb
 write_def     $build_dir/final.def
 write_verilog -remove_cells [concat $fillers $tap_master] $build_dir/final.v

@@ -48,7 +48,10 @@ set_global_routing_layer_adjustment M4-M7 0.15
 global_route -guide_file $build_dir/route.guide \
   -congestion_report_file $reports/9_groute_congestion.rpt
 
+# The port budgets take their reference register again from the
+# tree with global-route wires.
 estimate_parasitics -global_routing
+read_sdc $func_sdc
 report_corners 9_groute_before
 
 # ------------------------------------------------------------------
