@@ -6,6 +6,10 @@
 include = ["signoff/zaniah.limits.toml", "signoff/zaniah.power.toml"]
 design  = "design.json"
 
+# The build folder of the layout under judgement
+[vars]
+build = "build/zaniah"
+
 # clk and lite_clk come from one source with aligned rising edges.
 related_clocks = [["clk", "lite_clk"]]
 
@@ -15,9 +19,9 @@ related_clocks = [["clk", "lite_clk"]]
 # Sign-off reads the routed DEF and writes its own final netlist from
 # it. The netlist handed over with the views is build/zaniah/final.v.
 [files]
-synth = "build/zaniah/synth/zaniah.v"
-def   = "build/zaniah/final.def"
-gds   = "build/zaniah/final.gds"
+synth = "$build/synth/zaniah.v"
+def   = "$build/final.def"
+gds   = "$build/final.gds"
 
 # ------------------------------------------------------------------
 # Modes
@@ -65,3 +69,29 @@ macro_mw.fakeram_256x128 = 0.35
 what   = "unread_input"
 names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot", "s_axil_arprot"]
 reason = "registers are word aligned and protection is ignored, as the interface specifies"
+
+# ------------------------------------------------------------------
+# Goals of the power recovery
+# ------------------------------------------------------------------
+# Workload power, logic power and cell area of layout R13 (release
+# 1.1). Release 1.0 gave 44.40 mW, 23.29 mW of logic and 8,975 um2;
+# logic power is bound at 10% below that.
+[[goal]]
+figure = "power_mw"
+max = 40.4
+
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 20.96
+
+[[goal]]
+figure = "cell_area_um2"
+max = 8540
+
+# The six SRAMs leak 0.7734 mW by their view, so this bound holds the
+# standard cells' leakage at TT to 0.0226 mW at most, under half of
+# release 1.0's 0.0532 mW.
+[[goal]]
+figure = "leakage_power_mw"
+max = 0.796
