@@ -107,7 +107,8 @@ the tree alone. It prints the largest insertion delay and the skew of ``clk``
 and ``lite_clk`` at the rising edge. For every path that crosses between the
 two clocks, the tree latency at the capturing register is compared with that
 at the launching one, and the largest difference must stay within 30 ps. A
-database whose clock ports still drive their registers directly has no tree
+path from an input port (``scan_en`` in shift) has no launching register and
+is held by its port budget instead. A database whose clock ports still drive their registers directly has no tree
 and fails.
 
 Where a file in ``constraints/`` sets ``set_max_transition -clock_path``, the
@@ -145,8 +146,8 @@ twice the longest chain and 64 cycles in all. Each ``scan_out[i]`` must return
 every bit after the chain's length, in the chain's polarity.
 
 The cell models are generated at run time from the kit's slow Liberty by
-Yosys (``read_liberty``), and the clock gate and SRAM use the project's own
-models in ``sim/``. The netlist with stitched chains is written from
+Yosys (``read_liberty``), and the clock gates (LVT and RVT) and the SRAM use
+the project's own models in ``sim/``. The netlist with stitched chains is written from
 ``build/zaniah/6_scan_stitch.odb`` (later ``final.v``) by the router.
 
 10 Four-state reset

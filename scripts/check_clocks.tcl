@@ -150,7 +150,9 @@ foreach clock $clocks {
 # Crossing registers
 # ------------------------------------------------------------------
 # Each crossing path compares the tree latency at its capturing
-# register with that at its launching one.
+# register with that at its launching one. A path from an input port,
+# such as scan_en in shift, has no launching register and is held by
+# its port budget instead.
 set worst 0.0
 set worst_path ""
 set crossings 0
@@ -160,6 +162,7 @@ foreach {from to} {clk lite_clk lite_clk clk} {
     -group_path_count 100000 -endpoint_path_count 1 -format json
   set report [json::json2dict [sta::redirect_string_end]]
   foreach path [dict get $report checks] {
+    if {![string match */* [dict get $path startpoint]]} continue
     set source_path [dict get $path source_clock_path]
     set target_path [dict get $path target_clock_path]
     if {![llength $source_path] || ![llength $target_path]} {

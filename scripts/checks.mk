@@ -116,7 +116,7 @@ $(CHECKS)/%.v: $(BUILD)/%.odb
 define simulate
 	@test -n '$(value SIMULATION)' || (echo "FAIL $(1): no SIMULATION command in tools/tools.mk"; exit 1)
 	@test -f $(2) || (echo "FAIL $(1): no netlist $(2)"; exit 1)
-	printf '%s\n' +incdir+$(3) $(CHECKS)/cells.v sim/ICGx1_ASAP7_75t_L.v sim/fakeram_256x128.v $(2) $(4) > $(3)/files.f
+	printf '%s\n' +incdir+$(3) $(CHECKS)/cells.v sim/ICGx1_ASAP7_75t_L.v sim/ICGx1_ASAP7_75t_R.v sim/fakeram_256x128.v $(2) $(4) > $(3)/files.f
 	$(call SIMULATION,$(3)/files.f,$(5))
 endef
 
@@ -192,7 +192,7 @@ check-scan-shift-selftest: $(CHECKS)/cells.v
 	@mkdir -p $(CHECKS)/scan_broken
 	sed -E '0,/\.SE\([^)]*\)/s//.SE(1\x27b0)/' $(SCAN_NETLIST) > $(CHECKS)/scan_broken/netlist.v
 	python3 scripts/check_scan_shift.py $(CHECKS)/scan_broken/netlist.v $(CHECKS)/scan_broken/chains.svh
-	printf '%s\n' +incdir+$(CHECKS)/scan_broken $(CHECKS)/cells.v sim/ICGx1_ASAP7_75t_L.v sim/fakeram_256x128.v \
+	printf '%s\n' +incdir+$(CHECKS)/scan_broken $(CHECKS)/cells.v sim/ICGx1_ASAP7_75t_L.v sim/ICGx1_ASAP7_75t_R.v sim/fakeram_256x128.v \
 	  $(CHECKS)/scan_broken/netlist.v tb/scan_shift_tb.sv > $(CHECKS)/scan_broken/files.f
 	$(call expect_failure,check-scan-shift-selftest,$(call SIMULATION,$(CHECKS)/scan_broken/files.f,scan_shift_tb),bits came back wrong)
 
@@ -200,7 +200,7 @@ check-scan-shift-selftest: $(CHECKS)/cells.v
 check-xprop-selftest: $(CHECKS)/cells.v
 	@mkdir -p $(CHECKS)/xprop_broken
 	sed -E 's/\(rst_n\)/(1\x27b1)/' $(NETLIST) > $(CHECKS)/xprop_broken/netlist.v
-	printf '%s\n' $(CHECKS)/cells.v sim/ICGx1_ASAP7_75t_L.v sim/fakeram_256x128.v $(CHECKS)/xprop_broken/netlist.v \
+	printf '%s\n' $(CHECKS)/cells.v sim/ICGx1_ASAP7_75t_L.v sim/ICGx1_ASAP7_75t_R.v sim/fakeram_256x128.v $(CHECKS)/xprop_broken/netlist.v \
 	  tb/xprop_tb.sv > $(CHECKS)/xprop_broken/files.f
 	$(call expect_failure,check-xprop-selftest,$(call SIMULATION,$(CHECKS)/xprop_broken/files.f,xprop_tb),unknown control output)
 
