@@ -19,7 +19,7 @@ SHELL        := bash
 
 STAMPS  = $(BUILD)/stamps
 LOGS    = $(BUILD)/logs
-COMMON  = flow/common.tcl flow/settings.tcl tools/tools.mk
+COMMON  = flow/common.tcl flow/settings.tcl tools/tools.mk tools/hold_repair.tcl
 
 .PHONY: synth floorplan place equivalence early check-floorplan check-floorplan-selftest ci FORCE
 

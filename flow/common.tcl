@@ -43,16 +43,11 @@ proc check_constraints {report} {
 }
 
 # Hold repair may use the delay cells, which stay barred elsewhere
-# because their weak drive would serve setup repair badly. By default
-# the repair also pads ends that meet the margin and aims past it: on
-# R12 it took the worst hold slack from 0.8 to 10.5 ps with 724 buffers
-# at global route, where five ends missed the margin. It now mends the
-# ends that miss, and aims 1 ps past the margin.
-proc repair_hold {margin} {
-  unset_dont_use $::hold_cells
-  repair_timing -hold -hold_margin $margin -hold_missed_only -hold_beyond 1
-  set_dont_use $::hold_cells
-}
+# because their weak drive would serve setup repair badly. It mends
+# only the ends that miss its margin: padding every end near it took
+# 724 buffers at global route on R12, where five ends missed. The
+# router's command for that is a hook of the tool.
+source tools/hold_repair.tcl
 
 # ------------------------------------------------------------------
 # Threshold voltage swap
