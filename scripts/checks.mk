@@ -159,10 +159,10 @@ check-fanout-selftest:
 	sed -zE 's/ \+ USE SIGNAL ;\n +- [^ ]+__clone1 \( u_config[^ ]+__clone1 QN \)/\n     /g' $(BUILD)/7_placed.def > $(CHECKS)/unclone.def
 	$(call expect_failure,check-fanout-selftest,DB=$(CHECKS)/unclone.def $(LAYOUT) scripts/check_fanout.tcl,registers drive more than)
 
-# Every LVT cell becomes its SLVT twin.
+# Every LVT and RVT cell becomes its SLVT twin.
 check-vt-selftest:
 	@mkdir -p $(CHECKS)
-	sed -E '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_L /_ASAP7_75t_SL /' $(DEF) > $(CHECKS)/slvt.def
+	sed -E '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_[LR] /_ASAP7_75t_SL /' $(DEF) > $(CHECKS)/slvt.def
 	$(call expect_failure,check-vt-selftest,DB=$(CHECKS)/slvt.def $(LAYOUT) scripts/check_vt.tcl,FAIL vt: SLVT share)
 
 # One cell loses its place.
