@@ -27,6 +27,11 @@ R5    31cecf2    2     detailed route    +16.8  0     +7.2   0        0     --
 R6    3e890ea    2     detailed route    +31.5  0     +7.8   0        0     18,125
 R7    01069ab    2     detailed route    +30.8  0     +9.8   1        0     17,539
 R8    f9944a3    2     detailed route    +27.4  0     +9.0   1        0     17,542
+R9    --         2     detailed route    +21.0  0     +10.2  5        0     17,225
+R10   --         2     detailed route    +32.3  0     +10.4  9        0     17,243
+R11   --         2     detailed route    +17.6  0     +8.7   8        0     17,167
+R12   --         2     detailed route    +28.5  0     +8.2   9        0     17,148
+R13   cb729f0    2     detailed route    +26.9  0     +2.9   6        0     17,097
 ===== ========== ===== ================= ====== ===== ====== ======== ===== ========
 
 2 Records
@@ -48,10 +53,16 @@ R8    f9944a3    2     detailed route    +27.4  0     +9.0   1        0     17,5
   run S5 with every own check passing (run C2).
 - s6_release.rst: ``make signoff`` from a clean checkout (S6) and the release
   run (S7) of release 1.0.
+- r13_power_recovery.rst: the power recovery of release 1.1 through layouts
+  R9 to R13 (clock gating, clock tree, threshold swaps, hold repair at its
+  causes, ``scan_en`` in shift), and sign-off run S8 on R13.
 
-Sign-off runs S1 to S5 read the layouts R4 to R8 in turn, and S6 and S7 the
-clean rebuild of R8.
-WNS, hold and overflow of R7 and R8 are the flow's own figures after
-detailed routing and at global route (one edge one track over), and the
-sign-off figures are in the records. runs/signoff.csv holds the figures that
-the last recorded run, S5, wrote.
+Sign-off runs S1 to S5 read the layouts R4 to R8 in turn, S6 and S7 the
+clean rebuild of R8, and S8 the layout R13.
+WNS, hold and overflow of R7 to R13 are the flow's own figures after
+detailed routing and at global route (edges one track over), and the
+sign-off figures are in the records. From R9 on, the WNS is read before the
+threshold swap on the routed layout, which spends setup slack down to its
+10 ps guard band. R9 to R12 were built from the working tree between
+commits and are described in the record of the power recovery.
+runs/signoff.csv holds the figures that the last recorded run, S8, wrote.
