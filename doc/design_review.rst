@@ -121,3 +121,19 @@ FP-4  low      The capture and write registers of Not changed: they follow the  
                macro                              slack at SS; the figures rest on the    estimate of the typical-only model
                                                   SRAM's typical-only model
 ===== ======== ================================== ======================================= =====================================
+
+5 Constraints review
+====================
+
+The constraints of release 1.0 were reviewed once more before the power
+recovery, and one fault was found, which the following table lists.
+
+===== ======== ================================== ======================================= =====================================
+ID    Severity Failing case                       Fix                                     Cover
+===== ======== ================================== ======================================= =====================================
+CR-1  medium   ``scan_en`` reaches every SE pin   The shift mode times ``scan_en`` as a   the sign-off's slack and electrical
+               and test enable, but both modes    core input (0 to 2 ns), and the tree    checks of the shift mode at SS and
+               hold it by case analysis, so its   stage adds delay buffers at its port    FF (run S8); on R8 the SE pins that
+               change between shift and capture   until it holds hold at SS and FF        are clocked latest missed hold by
+               and its tree's slew are not timed  (Specification, section 6.3)            42.4 ps at SS and 27.6 ps at FF
+===== ======== ================================== ======================================= =====================================

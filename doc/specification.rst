@@ -398,22 +398,32 @@ domain is in reset, the ``lite_clk`` registers that receive the report and
 drop counters follow them, so a reset of one domain neither invents nor loses
 an interrupt event for a count that changes outside the reset.
 
-Every clock gate is open while its domain is in reset, so synchronous resets
-reach gated registers. The minimum lengths cover the gates' latch cycle and
-the deepest pipeline that a reset must clear.
+Every clock gate of the RTL is open while its domain is in reset, so
+synchronous resets reach gated registers. The gates that synthesis infers
+(section 6.5) open on the enables of their registers, which include the reset
+of a register that has one. The minimum lengths cover the gates' latch cycle
+and the deepest pipeline that a reset must clear.
 
 6.3 Modes
 ---------
 
 The block has two timing modes.
 
-====== ================================ ===============
-Mode   Clocks                           Case analysis
-====== ================================ ===============
-func   ``clk`` 888.889 ps, ``lite_clk`` ``scan_en`` = 0
+====== ================================ ==================================
+Mode   Clocks                           ``scan_en``
+====== ================================ ==================================
+func   ``clk`` 888.889 ps, ``lite_clk`` 0 by case analysis
        1777.778 ps
-shift  both 5 ns                        ``scan_en`` = 1
-====== ================================ ===============
+shift  both 5 ns                        an input with the shift budget of
+                                        the core ports (0 to 2 ns)
+====== ================================ ==================================
+
+In the shift mode ``scan_en`` is timed from its port to every SE pin and
+every clock gate's test enable, so that its change between shift and capture
+and its buffer tree are checked at both corners. The tree has to reach the
+latest SE pin after its clock, so it starts with delay buffers at the port
+(two on R13), added after the clock tree until every ``scan_en`` path holds
+the hold margin at SS and FF.
 
 6.4 Scan
 --------
@@ -426,9 +436,21 @@ Once the clock tree stands, each chain is stitched again leaf by leaf of the
 tree, so that a hop joins two flip-flops on one leaf wherever it can. The
 chains keep their lengths and their pins.
 The cloned chosen-port, cover-code and coefficient registers are on chains
-like every other flip-flop. Clock gates take ``scan_en`` as their test
-enable. The scan cells have only an inverting output, so a chain inverts
+like every other flip-flop. Every clock gate, of the RTL or inferred, takes
+``scan_en`` as its test enable. The scan cells have only an inverting output, so a chain inverts
 between flip-flops.
+
+6.5 Clock gating
+----------------
+
+The RTL gates the lanes, the pilot stores and the register bank through its
+gate wrapper. Synthesis gates further register groups that have an enable,
+at least 8 bits, and change on under 15% of the workload's cycles, with at
+most 32 bits behind a gate. The groups are listed by
+``scripts/gating_candidates.py`` from the activity of the sign-off's workload
+run. The status counts that ``lite_clk`` reads (cancellation and decision
+latency, report and drop counts) stay ungated, so that their clock arrives
+with the other ``clk`` registers at the crossing.
 
 7 Physical design
 =================
@@ -436,8 +458,11 @@ between flip-flops.
 7.1 Floorplan
 -------------
 
-The core is a rectangle of 3:2 aspect at 54% utilization of cells and macros
-at the floorplan. Input stream pins are on the west edge, output stream pins
+The die is 216.432 x 144.180 um, a rectangle of 3:2 aspect sized at RTL
+freeze for 54% utilization of cells and macros at the floorplan (section 9).
+It stays fixed since, so that the macros, fences and feed points keep their
+places. A later netlist may fill less of the core, and must not fill more
+than 55%. Input stream pins are on the west edge, output stream pins
 on the east edge, and control, clock, reset and scan pins on the south edge.
 
 The modem's thermal and process monitor needs a keep-out of 15 x 15 um
@@ -450,17 +475,17 @@ An 84 um tall SRAM always spans the keep-out's height, so no SRAM can stand
 above or below it. The SRAMs stand in two groups with their tops flush with
 the core, from y = 57.984 to 141.984 um, as the following table gives.
 
-================= ================= ============ =============================
-SRAM              x (um)            Pin edge     Traffic
-================= ================= ============ =============================
-``u_ram_rx``      2.160 to 18.880   east         ingress writes, load pass reads
-``u_ram_res_a``   28.080 to 44.800  east         load pass writes, passes read
-                                                 and write
-``u_ram_res_b``   120.096 to 136.816 west        passes read and write
-``u_ram_est_0``   145.584 to 162.304 west        passes and refinement, egress
-``u_ram_est_1``   171.504 to 188.224 west        passes and refinement, egress
-``u_ram_scratch`` 197.424 to 214.144 west        refinement
-================= ================= ============ =============================
+================= ================== ============ ===============================
+SRAM              x (um)             Pin edge     Traffic
+================= ================== ============ ===============================
+``u_ram_rx``      2.160 to 18.880    east         ingress writes, load pass reads
+``u_ram_res_a``   28.080 to 44.800   east         load pass writes, passes read
+                                                  and write
+``u_ram_res_b``   120.096 to 136.816 west         passes read and write
+``u_ram_est_0``   145.584 to 162.304 west         passes and refinement, egress
+``u_ram_est_1``   171.504 to 188.224 west         passes and refinement, egress
+``u_ram_scratch`` 197.424 to 214.144 west         refinement
+================= ================== ============ ===============================
 
 Each pin edge has an escape channel of at least 8.64 um for its wrapper
 registers and hold buffers. Between the west group and the east group lies a
@@ -520,9 +545,27 @@ rail. For the analysis each SRAM counts 3.5 mW in all.
 7.3 Cells
 ---------
 
-Cells are LVT by default, so registers and clock buffers are LVT. SLVT cells
-are used only on paths that miss at the slow corner, at most 32% of cells.
-RVT cells are allowed for leakage recovery.
+Synthesis maps to LVT and RVT cells, with LVT flip-flops. SLVT cells are used
+only on paths that miss at the slow corner, at most 32% of cells. Leakage is
+recovered in two steps, each swapping LVT cells and flip-flops to RVT cells
+of the same footprint from the largest setup slack down, while every path
+through a swapped cell keeps a guard band at SS:
+
+- after setup repair on the clock tree, before hold repair, so that the
+  slower cells take part of the hold work. The guard band is 40 ps, because
+  on R12 the worst path lost 33 ps from the placement estimate to global
+  routes.
+- on the routed layout, with extracted wires. No wire moves, since the swap
+  keeps footprint and pins. The guard band is 10 ps: on R8 the flow's
+  extraction read at most 5.1 ps more slack than the sign-off's at any
+  endpoint within 200 ps of failing.
+
+The clock network, the clock gates and the port buffers keep their cells.
+The kit's highest threshold flavour was weighed for paths with large slack
+and is not used, for the reasons in the run record of the power recovery.
+
+The clock tree is built with LVT buffers from BUFx4 to BUFx12f, sized by
+their loads against a slew of 60 ps, and BUFx6f to BUFx16f at the roots.
 
 The chosen-port, cover-code and coefficient registers drive all four lanes,
 and their loads lie on both sides of the keep-out. They are cloned from
