@@ -36,15 +36,15 @@ The timing models are written from constraints without the driving cell on
 the clock port, so no arc carries the port driver's delay. They carry no
 derate, so the parent applies its own. Read back with the port budgets of
 the constraints, every port slack of each model lies within +5 and -10 ps of
-the block's (layout R8: SS setup -3.77 ps and hold -2.07 ps at worst, FF
-setup +0.94 ps and hold -2.65 ps). Figures that involve the SRAMs rest on
+the block's (layout R13: SS setup -5.64 ps and hold +3.11 ps at worst, FF
+setup -1.44 ps and hold -1.23 ps). Figures that involve the SRAMs rest on
 their typical-only abstract view and are estimates.
 
 2 Stage use, fanout and Vt mix
 ==============================
 
 The figures below were measured by the project's own checks on the routed
-layout R8 (run C2), at SS with extracted parasitics.
+layout R13 (run C3), at SS with extracted parasitics.
 
 Every arithmetic register stage of the cancellation pipeline must use at
 least 533 ps, 60% of the 888.9 ps period, on its worst path. The following
@@ -53,15 +53,15 @@ table gives the worst path ending at each stage.
 ====== ======================================== ========== =========
 Stage  Logic                                    Arrival    Use
 ====== ======================================== ========== =========
-D      derotation and block despread            716.0 ps   80.6%
-C1     correlator derotation and despread       755.3 ps   85.0%
-F1     filter products and carry-save tree      774.4 ps   87.1%
-F2     final adder, round and saturate          743.6 ps   83.7%
-B      rebuild, subtraction and saturation      758.0 ps   85.3%
+D      derotation and block despread            742.8 ps   83.6%
+C1     correlator derotation and despread       806.3 ps   90.7%
+F1     filter products and carry-save tree      797.1 ps   89.7%
+F2     final adder, round and saturate          791.4 ps   89.0%
+B      rebuild, subtraction and saturation      773.4 ps   87.0%
 ====== ======================================== ========== =========
 
-The chosen-port, cover-code and coefficient registers and their clones, 108
-registers of which 54 are clones, drive at most 24 sinks each, scan inputs
+The chosen-port, cover-code and coefficient registers and their clones, 102
+registers of which 48 are clones, drive at most 24 sinks each, scan inputs
 counted (limit 24). Each clone is on a scan chain.
 
 The cell mix, with taps, fill and decap cells left out of both counts, is
@@ -70,8 +70,8 @@ given in the following table.
 ======== ========= =========
 Vt       Share     Limit
 ======== ========= =========
-LVT      56.96%
-RVT      43.04%
+LVT      24.66%
+RVT      75.34%
 SLVT     0.00%     32%
 ======== ========= =========
 
@@ -79,25 +79,43 @@ SLVT     0.00%     32%
 ========
 
 The following table gives the insertion delay and skew that the clock check
-measured in the functional mode (run C2), as the Zaniah-SIC Checks document
-defines them. The skew of ``clk`` includes the six SRAM clock pins, which are
-clocked ahead of their registers on purpose (about 128 ps at SS against 200
-to 248 ps at the registers).
+measured in the functional mode (run C3), as the Zaniah-SIC Layout and
+Netlist Checks, section 7, define them. The skew of ``clk`` includes the six
+SRAM clock pins, which are clocked ahead of their registers on purpose, so
+the ``clk`` insertion spans 147.25 to 290.21 ps at SS with the SRAM pins at
+its early end.
 
-========== ====== =========== ======== ============================
-Clock      Corner Insertion   Skew     Largest skew between the
-                                       clocks at a crossing
-========== ====== =========== ======== ============================
-clk        SS     247.8 ps    120.0 ps -23.5 ps
-lite_clk   SS     218.9 ps    16.5 ps
-clk        FF     146.3 ps    69.9 ps  -15.8 ps
-lite_clk   FF     131.7 ps    12.2 ps
-========== ====== =========== ======== ============================
+========== ====== =========== =========== ============================
+Clock      Corner Insertion   Skew        Largest skew between the
+                                          clocks at a crossing
+========== ====== =========== =========== ============================
+clk        SS     290.21 ps   142.96 ps   -28.61 ps
+lite_clk   SS     251.94 ps   16.72 ps
+clk        FF     172.26 ps   79.77 ps    -24.24 ps
+lite_clk   FF     147.81 ps   9.79 ps
+========== ====== =========== =========== ============================
+
+The tree of R13 holds 704 buffers sized by their loads and 115 clock gates,
+the 35 of the RTL and 80 that synthesis inferred.
 
 4 Layout
 ========
 
-Layout R8 holds 56,109 cells and SRAMs after routing, taps and fill left
-out, of which 1,638 are hold buffers. The utilization is 58.66%, with 18.3%
-more cell area than synthesis. The run record of R7 gives the classes of the
-remaining hold buffers.
+Layout R13 holds 52,153 standard cells after routing, taps, fill and decap
+left out, and the six SRAMs (sign-off run S8). Of these cells, 185 are hold
+buffers, in the classes of the following table (R9 to R13 Power Recovery,
+section 3). The utilization is 57.16%, with 18.37% more cell area than
+synthesis (run C3).
+
+================== ======= ==============================================
+Class              Buffers Cause
+================== ======= ==============================================
+Scan inputs        76      hops between two leaves of the tree, and from
+                           a free to a gated branch
+Input ports        50      minimum budget of 0 against the mean clock
+                           arrival, 43 of them on ``u_ingress.beat_data_q``
+From ``lite_clk``  44      ``u_config.threshold_q`` captures from
+                           ``lite_clk`` registers clocked 12 ps earlier
+                           at FF
+Other short paths  15      single paths
+================== ======= ==============================================

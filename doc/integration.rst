@@ -14,14 +14,22 @@ Zaniah-SIC is one flat ASAP7 macro, ``zaniah``, of 216.432 x 144.180 um. It
 runs a 1.125 GHz core clock ``clk`` and a synchronous 562.5 MHz AXI4-Lite
 clock ``lite_clk``, holds six 256 x 128 SRAMs and routes its signals on M2 to
 M7. M8 and M9 carry no signal of the block and are left to the modem's power
-grid, which lands on the block's M7 straps. Port functions and the register
-map are given in the Zaniah-SIC Interface, and the hand-off views in the
-Zaniah-SIC Hand-off Record, section 1.
+grid, which lands on the block's M7 straps. The cells are the kit's LVT and
+RVT cells, 24.66% and 75.34% of the 52,153 standard cells of layout R13
+(run C3), and no SLVT cell is used. Port functions and the register map are
+given in the Zaniah-SIC Interface, and the hand-off views in the Zaniah-SIC
+Hand-off Record, section 1.
 
-Every measured figure names its source (Zaniah-SIC Runs). Layout R8 is the
-final routed layout, and sign-off run S5 is the whole sign-off run on it. The
-layout figures were measured on R8 by ``make integration-figures`` and by the
-project's own checks, and the sign-off figures come from S5.
+Every measured figure names its source (Zaniah-SIC Runs). Layout R13 is the
+final routed layout, and sign-off run S8 is the whole sign-off run on it. The
+layout figures were measured on R13 by ``make integration-figures`` and by
+the project's own checks (run C3), and the sign-off figures come from S8.
+
+Release 1.1 recovers power in synthesis and layout (R9 to R13 Power
+Recovery). The RTL, the ports and the functional constraints are those of
+release 1.0. A parent sees the changes in the pin positions (section 2), the
+clock tree and its gates (section 3.2), the timing of ``scan_en`` in shift
+(section 5) and the power (section 6.3).
 
 2 Pins
 ======
@@ -30,7 +38,10 @@ The input stream enters on the west edge and the output stream leaves on the
 east edge, both on M4 and below the SRAM columns. Clocks, resets, AXI4-Lite,
 ``irq`` and scan are on the south edge on M5. The north edge has no pins.
 The tables below are generated from the routed DEF by ``make pin-table`` and
-are generated again whenever the layout changes.
+are generated again whenever the layout changes. The flow places the pins
+along their edges, so their order is not fixed. On R13, 306 of the 407
+signal pins lie elsewhere on their edge than on R8, and the parent must take
+the positions from the table of the layout that it integrates.
 
 .. include:: pins.rst
 
@@ -48,29 +59,30 @@ timed over one ``clk`` period of 888.889 ps. Every event that crosses is
 carried by a level or a count that holds for at least one ``lite_clk``
 period, so the block has no synchronisers and no asynchronous inputs.
 
-The ``lite_clk`` tree holds about 600 sinks against 11,500 on ``clk`` and
+The ``lite_clk`` tree holds about 600 sinks against 10,600 on ``clk`` and
 comes out shorter. Delay buffers at its port and at its root bring the
 crossing registers of the two trees within 30 ps of each other at SS and FF,
 and the clock check judges the routed layout against the same limit. On
-layout R8 the largest skew across a crossing is -23.5 ps at SS and -15.8 ps
-at FF, with the ``lite_clk`` register clocked earlier. A skew between the two
-pins adds to this offset one for one. The crossings have a full core period
-for setup, so the hold margin at FF sets the skew that the block tolerates.
-The following table gives the worst crossing slacks of layout R8, read with
+layout R13 the largest skew across a crossing is -28.61 ps at SS and
+-24.24 ps at FF (run C3), with the ``lite_clk`` register clocked earlier. A
+skew between the two pins adds to this offset one for one. The crossings
+have a full core period for setup, so the hold margin at FF sets the skew
+that the block tolerates.
+The following table gives the worst crossing slacks of layout R13, read with
 the parasitics of the hand-off views, 5% derates and the clock uncertainty of
 the constraints.
 
 ================== ============ ============ ============ ============
 Crossing           Setup, SS    Hold, SS     Setup, FF    Hold, FF
 ================== ============ ============ ============ ============
-clk to lite_clk    +282.8 ps    +55.1 ps     +575.6 ps    +18.2 ps
-lite_clk to clk    +126.0 ps    +77.6 ps     +509.3 ps    +30.9 ps
+clk to lite_clk    +197.8 ps    +81.9 ps     +531.3 ps    +35.4 ps
+lite_clk to clk    +117.7 ps    +57.4 ps     +507.3 ps    +21.6 ps
 ================== ============ ============ ============ ============
 
 A late ``lite_clk`` takes its skew from the hold slack of the crossings into
 ``lite_clk`` and from the setup slack of those out of it. An early one takes
 it from the other two. The rising edge of ``lite_clk`` must therefore reach
-its pin at most 18 ps after and at most 30 ps before that of ``clk``.
+its pin at most 35 ps after and at most 21 ps before that of ``clk``.
 
 3.2 Insertion delay
 -------------------
@@ -85,15 +97,23 @@ budgets of section 8.2 take it.
 Clock      Corner Insertion    Mean at the   Skew       Source
                                registers
 ========== ====== ============ ============= ========== =========
-clk        SS     247.81 ps    220.38 ps     119.99 ps  R8
-lite_clk   SS     218.85 ps    211.60 ps     16.45 ps   R8
-clk        FF     146.31 ps    130.65 ps     69.89 ps   R8
-lite_clk   FF     131.70 ps    126.13 ps     12.20 ps   R8
+clk        SS     290.21 ps    257.11 ps     142.96 ps  R13
+lite_clk   SS     251.94 ps    244.15 ps     16.72 ps   R13
+clk        FF     172.26 ps    149.63 ps     79.77 ps   R13
+lite_clk   FF     147.81 ps    143.52 ps     9.79 ps    R13
 ========== ====== ============ ============= ========== =========
 
-The earliest ``clk`` sinks are the six SRAM clock pins (128 to 165 ps at SS,
-76 to 102 ps at FF), which are clocked ahead of their registers on purpose to
+The earliest ``clk`` sinks are the six SRAM clock pins (147 to 167 ps at SS,
+92 to 101 ps at FF), which are clocked ahead of their registers on purpose to
 save hold buffers on their inputs. They account for most of the ``clk`` skew.
+
+The tree of R13 is built from buffers sized by their loads, 704 buffers from
+BUFx4 to BUFx16f, most of them BUFx6f and BUFx8. It carries 115 clock gates,
+the 35 of the RTL and 80 that synthesis inferred for register groups that
+seldom change (Zaniah-SIC Specification, section 6.5), and 9,677 of the
+11,182 flip-flops are behind a gate. The tree is longer than that of release
+1.0, so a parent that balances its registers to the block must take the mean
+arrivals of the table above.
 
 4 Resets
 ========
@@ -138,23 +158,32 @@ Every flip-flop is a scan flip-flop on one of 16 chains from ``scan_in[i]`` to
 functional constraints, the timing models and the equivalence proof all take
 it as 0. In shift, ``scan_en`` is high and both clocks run at 200 MHz (5 ns)
 from one source with rising edges aligned, ``lite_clk`` undivided, and the
-port budgets of the shift mode apply (section 8.2). Clock gates take
-``scan_en`` as their test enable and are open through the shift. The block
-has no capture mode of its own, only the functional and shift modes.
+port budgets of the shift mode apply (section 8.2). Every clock gate, of the
+RTL or inferred, takes ``scan_en`` as its test enable and is open through the
+shift. The block has no capture mode of its own, only the functional and
+shift modes.
+
+In the shift mode ``scan_en`` is timed as a core input with the shift budget
+(0 to 2 ns against ``clk``), from its port to every SE pin and every test
+enable. Its change between shift and capture is therefore checked at SS and
+FF like that of any other input. Two delay buffers stand at its port, so that
+its tree reaches the latest SE pin after the clock. The parent must meet the
+budget at the pin.
 
 The following table gives the chains, traced by the scan check (Zaniah-SIC
-Layout and Netlist Checks, section 9) from the final netlist of layout R8.
+Layout and Netlist Checks, section 9) from the final netlist of layout R13.
+Every chain returned its pattern in the shift test of run C3.
 
 ================================= ============ =========== ==============
 Chains                            Clock        Flip-flops  Polarity
 ================================= ============ =========== ==============
-0, 5, 10                          ``clk``      705 each    inverting
-1 to 4, 6 to 9, 11 to 14          ``clk``      706 each    not inverting
+0, 1, 3, 5, 6, 8, 10, 11, 13      ``clk``      705 each    inverting
+2, 4, 7, 9, 12, 14                ``clk``      706 each    not inverting
 15                                ``lite_clk`` 601         inverting
 ================================= ============ =========== ==============
 
 The scan cells have only an inverting output, so a chain of an odd number of
-flip-flops returns its input inverted. The chains hold 11,188 flip-flops, and
+flip-flops returns its input inverted. The chains hold 11,182 flip-flops, and
 a full load takes 706 shift cycles.
 
 6 Power
@@ -208,15 +237,23 @@ of the supply, and the power behind it.
 ================================ ============== ============ ======
 Figure                           Limit          Measured     Source
 ================================ ============== ============ ======
-Static IR drop, VSS              3%             1.90%        S5
-Static IR drop, VDD              3%             1.78%        S5
-SRAM power in the IR analysis    >= 21.0 mW     21.11 mW     S5
-Block power, workload at TT      none           44.40 mW     S5
+Static IR drop, VSS              3%             2.27%        S8
+Static IR drop, VDD              3%             2.08%        S8
+SRAM power in the IR analysis    >= 21.0 mW     21.08 mW     S8
+Block power, workload at TT      <= 40.4 mW     40.38 mW     S8
+Logic power, workload at TT      <= 20.96 mW    19.30 mW     S8
+Leakage at TT                    <= 0.796 mW    0.795 mW     S8
 ================================ ============== ============ ======
 
-On both rails the largest drop lies near the north edge, at the clock
-buffer of ``u_ram_est_1`` at about (170.0, 141.6) um, north of the last M8
-strap at y = 125 um.
+The drop is 15.87 mV on VSS and 14.6 mV on VDD. On both rails the largest
+drop lies near the north edge, at the clock buffer of ``u_ram_est_1`` at
+about (170.0, 141.3) um, north of the last M8 strap at y = 125 um.
+
+Release 1.1 draws 40.38 mW on the workload at TT, against 44.40 mW in
+release 1.0. Of this, the clock tree takes 3.55 mW, the flip-flops 8.38 mW,
+the other logic 7.37 mW and the SRAMs 21.08 mW. Logic power is the block's
+power less that of the SRAMs. The standard cells leak 0.022 mW at TT, and
+the rest of the leakage is that of the SRAMs' view.
 
 Each SRAM counts 3.5 mW in the analysis. Its Liberty view gives 3.03 mW of
 clock-pin power at 1.125 GHz and 0.13 mW of leakage, so 0.35 mW is added to
@@ -242,15 +279,15 @@ Inside the block           no cells and no M1 to M3 over the blockage, M1 and
                            M2 rails cut. M4 and above cross it.
 LEF abstract               M1 to M3 open over the 15 x 15 um keep-out, the
                            halo covered. M4 to M7 covered over the whole die.
-Hottest 20 x 20 um window  1.298 mW, (76.0, 48.0) to (96.0, 68.0)
+Hottest 20 x 20 um window  1.259 mW, (76.0, 76.0) to (96.0, 96.0)
 Distance to the keep-out   0 um (touching)
-Hottest window elsewhere   1.218 mW
+Hottest window elsewhere   1.132 mW
 ========================== ===================================================
 
 The derotation and despread logic of both lanes is held around the keep-out
 at global placement (Zaniah-SIC Specification, section 7.1). The hottest
 windows were found by the hot-spot check (Zaniah-SIC Layout and Netlist
-Checks, section 8) on layout R8, with the instance power of sign-off run S5.
+Checks, section 8) on layout R13, with the instance power of sign-off run S8.
 A window touches the keep-out at a distance of 0 um, and the hottest window
 elsewhere is the hottest one that does not touch it.
 
@@ -276,21 +313,25 @@ Each model is written in a session of its own, so that neither corner lends
 the other its delays. Both come from the functional constraints with the
 ``set_driving_cell`` line removed, so no arc holds the delay of a port
 driver. The parent's own drivers and loads then time the pins. Read back
-with the port budgets, every port slack of each model of layout R8 lies
+with the port budgets, every port slack of each model of layout R13 lies
 within +5 and -10 ps of the block's own (Zaniah-SIC Hand-off Record,
 section 1).
 
-The following table gives the worst slacks of the block in sign-off run S5,
+The following table gives the worst slacks of the block in sign-off run S8,
 with extracted parasitics, derates and clock uncertainty.
 
 ================================ ============ ======
 Slack                            Worst        Source
 ================================ ============ ======
-Setup, functional mode, SS       +35.7 ps     S5
-Hold, functional mode, FF        +8.9 ps      S5
-Setup, shift mode, SS            +2.50 ns     S5
-Hold, shift mode, FF             +8.9 ps      S5
+Setup, functional mode, SS       +14.3 ps     S8
+Hold, functional mode, FF        +2.9 ps      S8
+Setup, shift mode, SS            +1.44 ns     S8
+Hold, shift mode, FF             +2.9 ps      S8
 ================================ ============ ======
+
+The worst setup path of the shift mode runs from ``scan_en`` to the test
+enable of a clock gate. The worst hold path of both modes starts at
+``scan_in[6]``, so the minimum input delay of 0 must be met as given.
 
 8.2 Port budgets
 ----------------
@@ -311,13 +352,16 @@ Ports                            Clock        Input     Output
 Every port, shift mode           both         2,000     2,000
 ================================ ============ ========= ==========
 
+``scan_en`` has no budget in the functional mode, where it is held at 0. In
+the shift mode it counts among the core inputs against ``clk``.
+
 In the constraints each input is driven by a ``BUFx4_ASAP7_75t_L`` and each
 output is loaded with 5 fF. The clock uncertainty is 25 ps for setup and 8 ps
 for hold, and cells and nets carry 5% derates. Every delay counts from the
 mean arrival of its clock at the block's registers (section 3.2), not from the
-clock pin. In sign-off run S5 every register at a port lies within 10 ps of
-that mean at every corner. A parent whose registers are balanced to that
-arrival can use the delays as its own budgets.
+clock pin. In sign-off run S8 every register at a port lies within 23 ps of
+that mean at every corner of the functional mode. A parent whose registers
+are balanced to that arrival can use the delays as its own budgets.
 
 8.3 Inputs with logic before the first register
 -----------------------------------------------
@@ -327,21 +371,21 @@ which drives no other port. Most port buffers are inverters, because the scan
 flip-flops have only an inverting output. ``s_axil_wready`` carries the same
 value as ``s_axil_awready`` and is buffered from that port's net. Every other
 input meets a register behind its port buffer, directly or through the
-handshake logic of its interface, with at least 192 ps of setup slack at SS.
+handshake logic of its interface, with at least 196 ps of setup slack at SS.
 Three inputs reach deeper logic first. ``m_axis_tready`` drives the egress
 pop logic and the load enable of its output registers. ``rst_n`` and
 ``lite_rst_n`` are combined with their registered copies into the reset of
 the port units (ingress and egress, and the AXI4-Lite slave with its register
 file), so that the port registers clear at the first edge that samples the
-pin low. The following table gives their paths on layout R8.
+pin low. The following table gives their paths on layout R13.
 
 ================== ======== ============= =========== ============ ==========
 Port               Budget   Inside, SS    Setup       Latest       Hold
                                           slack, SS   arrival      slack, FF
 ================== ======== ============= =========== ============ ==========
-``m_axis_tready``  445 ps   268 ps        +83.3 ps    528 ps       +24.6 ps
-``rst_n``          444 ps   288 ps        +64.0 ps    508 ps       +22.3 ps
-``lite_rst_n``     890 ps   426 ps        +383.7 ps   1,274 ps     +22.7 ps
+``m_axis_tready``  445 ps   269 ps        +70.6 ps    516 ps       +8.2 ps
+``rst_n``          444 ps   335 ps        +36.3 ps    480 ps       +12.1 ps
+``lite_rst_n``     890 ps   563 ps        +235.2 ps   1,125 ps     +11.6 ps
 ================== ======== ============= =========== ============ ==========
 
 The path inside runs from the pin to the register input, with the port
@@ -361,9 +405,9 @@ SRAM power and the IR drop of section 6.3.
 9 Open items
 ============
 
-Sign-off run S5 passed every check that applies to the block, and the
-project's own checks and their self-tests passed on layout R8. The block
-closes with the figures of S5, and the README states whether it is released.
+Sign-off run S8 passed every check that applies to the block, and the
+project's own checks passed on layout R13 (run C3). The block closes with
+the figures of S8, and the README states whether it is released.
 The following weaknesses remain.
 
 - Estimates. The timing figures on SRAM paths, the SRAM power and the IR drop

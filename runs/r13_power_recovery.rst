@@ -57,8 +57,8 @@ A first build of R9 shrank the die to 213.8 x 142.6 um, because the
 floorplan sized it from 54% of the smaller netlist. It was stopped at the
 tree, and the die is now the outline of RTL freeze. R9 reached 19.32 mW of
 logic power on the workload (sign-off ``--only power``), with the clock tree
-at 3.79 mW and the flip-flops at 8.28 mW. Leakage at TT fell to 0.020 mW,
-but 1,386 hold buffers remained, and the project's clock check read a
+at 3.79 mW and the flip-flops at 8.28 mW. Leakage at TT fell to 0.020 mW
+(read without the workload activity, against 0.049 mW on R8), but 1,386 hold buffers remained, and the project's clock check read a
 crossing skew of -29.86 ps at SS, 0.14 ps inside its bound:
 
 .. code-block:: text
@@ -121,7 +121,7 @@ routing (slack in ps, hold at FF) and the figures of ``make power-breakdown``.
 Run   Setup   Hold   Hold      LVT     Leakage    Gated share  Cell area
                      buffers   share   TT, mW                  um2
 ===== ======= ====== ========= ======= ========== ============ ===========
-R8    +27.4   +9.0   1,638     57.0%   0.0532     67.2%        8,975
+R8    +27.4   +9.0   1,638     57.0%   0.0495     67.2%        8,975
 R9    +21.0   +10.2  1,386     23.9%   0.0201     87.0%        8,658
 R10   +32.3   +10.4  1,188     24.5%   0.0206     86.5%        8,676
 R11   +17.6   +8.7   1,102     24.2%   0.0197     86.5%        8,600
@@ -129,7 +129,9 @@ R12   +28.5   +8.2   1,035     24.4%   0.0197     86.5%        8,581
 R13   +26.9   +2.9   185       24.7%   0.0197     86.5%        8,530
 ===== ======= ====== ========= ======= ========== ============ ===========
 
-The setup figures are those before the routed swap. The swap then spends
+The leakage in this table is read without the workload activity, which
+not every run had; section 6 gives it with the activity. The setup figures
+are those before the routed swap. The swap then spends
 the slack down to the 10 ps guard band (9.3 ps on R13 by the flow's
 extraction).
 
@@ -172,10 +174,10 @@ sign-off reads each corner in the flavours that the layout uses, so its
 corners would need nothing more. The layout would need that flavour's LEF
 and GDS in the flow, the GDS merge and the project's own checks. It was not
 used, because little is left for it to take. On R13 the RVT cells leak
-0.0048 mW of the 0.0197 mW at TT, and the SRAM flavour leaks about a
-quarter of RVT (SDFHx1: 51 against 220 pW), so it could save 0.0036 mW at
-most, and only on paths with large slack. The 12,861 LVT cells on the
-critical paths leak 0.0149 mW, three quarters of the total.
+0.0052 mW of the 0.0216 mW at TT on the workload, and the SRAM flavour
+leaks about a quarter of RVT (SDFHx1: 51 against 220 pW), so it could save
+0.0039 mW at most, and only on paths with large slack. The 12,861 LVT cells
+on the critical paths leak 0.0163 mW, three quarters of the total.
 
 5 ``scan_en`` in shift
 ======================
@@ -193,8 +195,9 @@ mode (section 6).
 
 The following table compares release 1.0 (layout R8, sign-off run S6 and
 own checks C2) with release 1.1 (layout R13, sign-off run S8 and own checks
-C3). Power is on the workload at TT, and leakage at SS is the power
-breakdown's.
+C3). Power is on the workload at TT. Leakage is the power breakdown's, at
+TT with the workload activity as the sign-off reads it, and at SS with the
+timer's default activity, which gives 0.0495 and 0.0197 mW at TT.
 
 =================================== ===================== =====================
 Figure                              R8                    R13
@@ -204,8 +207,8 @@ Logic power (without the SRAMs)     23.29 mW              19.30 mW (-17.1%)
 Clock tree                          4.50 mW               3.55 mW
 Flip-flops (sequential)             11.34 mW              8.38 mW
 Combinational                       7.45 mW               7.37 mW
-Standard-cell leakage, TT           0.0532 mW             0.0197 mW (-63%)
-LVT / RVT at TT                     0.0512 / 0.0021 mW    0.0149 / 0.0048 mW
+Standard-cell leakage, TT           0.0532 mW             0.0216 mW (-59%)
+LVT / RVT at TT                     0.0512 / 0.0021 mW    0.0163 / 0.0052 mW
 Standard-cell leakage, SS           0.486 mW              0.211 mW (-57%)
 LVT / RVT at SS                     0.462 / 0.024 mW      0.145 / 0.065 mW
 SRAM leakage (typical view)         0.773 mW              0.773 mW
@@ -222,7 +225,7 @@ Setup slack, func, SS               +35.7 ps              +14.3 ps
 Hold slack, func and shift, FF      +8.9 ps               +2.9 ps
 Setup slack, shift, SS              +2.50 ns              +1.44 ns
 Crossing skew, SS                   -23.5 ps              -28.6 ps
-Static IR drop, VSS / VDD           1.90% / 1.78%         2.27% / 2.09%
+Static IR drop, VSS / VDD           1.90% / 1.78%         2.27% / 2.08%
 Hottest window                      1.298 mW, touching    1.259 mW, touching
 Hottest window apart from it        1.218 mW              1.132 mW
 Router markers, DRC, LVS            0, pass, pass         0, pass, pass
@@ -233,10 +236,11 @@ slack at FF is the repair's margin of 5 ps less what the wires lost after
 global routing. The shift setup slack now includes ``scan_en``'s paths. The
 clock insertion rose with the smaller buffers, and the skew of ``clk``
 includes the SRAM clock pins, which are clocked ahead of their registers on
-purpose. The worst IR drop lies where it lay on R8, at the top edge between
-``u_ram_est_1`` and ``u_ram_scratch``; placement now puts more of
-``u_ram_scratch``'s write registers into that channel (0.20 mW in a window
-of 20 x 14 um there, against 0.15 mW on R8). S8 passed 28 checks, with the
+purpose. The worst IR drop lies where it lay on R8, at the top edge in the
+channel between ``u_ram_est_0`` and ``u_ram_est_1``, at the clock buffer of
+``u_ram_est_1``. Placement now puts more of ``u_ram_scratch``'s write
+registers into that channel (0.20 mW in a window of 20 x 14 um there,
+against 0.15 mW on R8). S8 passed 28 checks, with the
 goals that hold the new power, leakage and cell area, and wrote the figures
 of runs/signoff.csv with ``--record``.
 
