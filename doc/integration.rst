@@ -406,8 +406,10 @@ SRAM power and the IR drop of section 6.3.
 ============
 
 Sign-off run S8 passed every check that applies to the block, and the
-project's own checks passed on layout R13 (run C3). The block closes with
-the figures of S8, and the README states whether it is released.
+project's own checks passed on layout R13 (run C3). The clean rebuild S9
+reproduced R13 and passed the whole sign-off, every own check and every
+self-test. The block closes with the figures of S8, and the README states
+whether it is released.
 The following weaknesses remain.
 
 - Estimates. The timing figures on SRAM paths, the SRAM power and the IR drop

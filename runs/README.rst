@@ -56,9 +56,12 @@ R13   cb729f0    2     detailed route    +26.9  0     +2.9   6        0     17,0
 - r13_power_recovery.rst: the power recovery of release 1.1 through layouts
   R9 to R13 (clock gating, clock tree, threshold swaps, hold repair at its
   causes, ``scan_en`` in shift), and sign-off run S8 on R13.
+- s9_release.rst: ``make signoff`` from a clean checkout (S9) and the release
+  run (S10) of release 1.1.
 
 Sign-off runs S1 to S5 read the layouts R4 to R8 in turn, S6 and S7 the
-clean rebuild of R8, and S8 the layout R13.
+clean rebuild of R8, S8 the layout R13, and S9 and S10 the clean rebuild
+of R13.
 WNS, hold and overflow of R7 to R13 are the flow's own figures after
 detailed routing and at global route (edges one track over), and the
 sign-off figures are in the records. From R9 on, the WNS is read before the
