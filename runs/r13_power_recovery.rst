@@ -97,22 +97,17 @@ padded the input paths far past what the routed layout needed. R12 reads
 the constraints again once the wires are estimated, as the sign-off reads
 them after its parasitics. It came to 1,035 hold buffers.
 
-Most of those were added at global route: the hold repair found five ends
-under its 5 ps margin and inserted 724 buffers, which took the worst hold
-slack from 0.8 to 10.5 ps:
-
-.. code-block:: text
-
-   [INFO RSZ-0046] Found 5 endpoints with hold violations.
-       0 |   0 |   0 | 0 | +0.0% |  0.793 | 0.000 | u_ingress.beat_data_q[124]/D
-   final | 387 | 724 | 0 | +0.4% | 10.462 | 0.000 | u_ram_est_1.write_data_q[83]/SI
+Most of those were added at global route. There the hold repair found five
+ends under its 5 ps margin, and it inserted 724 buffers and resized 387
+cells, which took the worst hold slack at FF from +0.8 to +10.5 ps.
 
 By default the repair also pads ends that meet its margin and aims past it.
 R13 lets it mend only the ends that miss the margin and aim 1 ps past it.
 R13 also raised the guard band of the swap on the tree from 20 to 40 ps,
 since the worst path of R12 lost 33 ps from the placement estimate to
 global routes, and setup repair at global route then changed the
-threshold flavour of 7,635 cells. R13 came to 185 hold buffers and is the layout of release 1.1.
+threshold flavour of 7,635 cells. R13 came to 185 hold buffers and is the
+layout of release 1.1.
 
 The following table gives the flow's figures of each run after detailed
 routing (slack in ps, hold at FF) and the figures of ``make power-breakdown``.
