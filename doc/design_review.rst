@@ -137,3 +137,187 @@ CR-1  medium   ``scan_en`` reaches every SE pin   The shift mode times ``scan_en
                change between shift and capture   until it holds hold at SS and FF        are clocked latest missed hold by
                and its tree's slew are not timed  (Specification, section 6.3)            42.4 ps at SS and 27.6 ps at FF
 ===== ======== ================================== ======================================= =====================================
+
+6 ECO review
+============
+
+The plan of the release 1.2 ECO (``eco/README.rst``), its RTL patch and the
+first draft of ``flow/functional_eco.tcl`` with its trial layout were reviewed
+by trying to break them. The patched RTL was run in lockstep with release 1.1
+from the same random pins, with resets, reads and clears in every
+``lite_clk`` phase and counts set near 65,535, and directed runs placed a drop
+0 to 4 cycles before ``rst_n``. The trial layout was simulated at gate level
+in the same way, timed in both modes at SS and FF, compared with R13 and
+proven against the patched RTL. Four altered copies of the patched RTL were
+run through the patched bench.
+
+The following table gives the findings. The first five were known before this
+review and are fixed in the plan.
+
+===== ======== ================================== ======================================= =====================================
+ID    Severity Failing case                       Fix                                     Cover
+===== ======== ================================== ======================================= =====================================
+ER-1  high     A new flop on a gated or foreign   Each new flop on a leaf of its own RTL  the sign-off's equiv, clocks and
+               leaf of ``clk`` misses drops or    clock and enable. Status counts are     crossings checks of the ECO
+               moves the crossing                 ungated (Specification, section 6.5),   configuration, and check-clocks on
+                                                  so both take the drop count's ungated   the ECO database
+                                                  leaf, chosen by arrival too, because
+                                                  the crossing skew had 1.4 ps left on
+                                                  R13
+ER-2  medium   The ECO's route moves the crossing Every endpoint timed in both modes at   the sign-off's slack, clocks and
+               skew, existing hold and untouched  SS and FF after routing, repair local   crossings checks of the ECO
+               nets                               only, crossing skew and hold measured   configuration, and check-clocks on
+                                                  again on the ECO database               the ECO database
+ER-3  medium   A stitch into the nearest hop      Each new flop joins a different ``clk`` check-scan-shift on the ECO database
+               mixes clocks, lengthens the full   chain of 705 flops with an inverter in  and the chain comparison with R13
+               load or flips a chain's polarity   the new hop, and the chain table is     (eco-chains)
+                                                  published
+ER-4  medium   The bench patch lies outside the   Written from the interface change by an ``+test=drop_count``, which fails on
+               lock                               author other than the RTL patch's, it   the release 1.1 RTL (``DROP_COUNT``
+                                                  lands first, adds checks, removes only  reads 0 after a drop at 65,535)
+                                                  the reversed expectations and is shown
+                                                  to fail on release 1.1
+ER-5  medium   CI ran no mutants on the changed   CI runs lock, design, bench, mutants    eco-model-check and eco-bench in the
+               RTL                                and coverage of the ECO configuration   landing check
+                                                  on the patched copy
+ER-6  medium   A patched RTL that passes the      The bench checks the ``lite_clk`` edge  open, no bench run checks the edge of
+               recent-drop term through one more  at which ``BUNDLE_DROPPED`` and ``irq`` an event
+               ``lite_clk`` flop passes all eight rise after each drop against that of
+               bench runs. Its ``BUNDLE_DROPPED`` release 1.1 (the first edge after the
+               rises one ``lite_clk`` edge late   count's edge), in both phases, below
+               at 65,535, and below it the bit is and at 65,535, with a clear in the
+               set again one edge after each      cycle of the event
+               event, which undoes a clear made
+               in that cycle
+ER-7  low      A patched RTL whose recent-drop    Drops 0 to 3 ``clk`` cycles before the  open, the resets run keeps its drops
+               term is masked by ``lite_rst_n``   edge that samples ``rst_n`` low, in     at least 4 cycles from the reset edge
+               alone passes ``+test=drop_count``  both phases, below and at 65,535, each
+               and ``+test=resets``, but sets     expecting the result of release 1.1
+               ``BUNDLE_DROPPED`` for a drop in   (ER-8)
+               the cycle before ``rst_n`` is
+               sampled low, which release 1.1
+               never does
+ER-8  low      A drop whose count edge is the     RTL kept, because the cycle behaviour   open, with the drops of ER-7
+               edge that samples ``rst_n`` low,   must stay that of release 1.1. The
+               or the ``lite_clk`` edge one       specification and the interface state
+               ``clk`` cycle before it, sets no   that a drop in the last ``lite_clk``
+               bit in release 1.1 and in the      period before that edge may set no bit
+               patch alike, although the count
+               changes outside the reset
+               (Specification, section 6.2) and
+               the interface now sets the bit for
+               every drop
+ER-9  medium   Chains 5 and 6 hold 706 flops and  Chain table of the integration notes    eco-chains for the netlist, open for
+               still invert, but the integration  taken from the ECO netlist, the rule by the notes
+               notes list them at 705 and give a  length replaced by the table, and the
+               chain's polarity by its length (an inverter after each ``drop_recent_q``
+               odd chain inverts)                 flop named
+ER-10 medium   The first draft names 15 new nets  Nets named apart from cells (the        open, the netlist passed
+               after the cells that drive them    ``net_eco_`` prefix of the current      check-scan-shift, check-xprop and the
+               (``eco_drop_any_zero`` and         script)                                 equivalence check with the clash
+               others), so its netlist holds an
+               instance and a net of one name in
+               module ``zaniah``, which Verilog
+               does not allow. The simulator
+               warns of each
+ER-11 low      The first draft's log holds timer  The warning suppressed only once the    the ECO's make rule
+               warning STA-3192 for the new pins  start is timed, and the edited layout
+               on the count's nets before         extracted again before it is timed
+               extraction, and the ECO's make     (current script)
+               rule deletes ``final.odb`` on any
+               timer warning, saying that
+               constraints or objects were not
+               found
+ER-12 low      Equivalence of the first draft's   none needed, the ECO's equivalence      the sign-off's equiv check of the ECO
+               layout with the patched RTL is     follows eco-synth and reads the ECO     configuration
+               inconclusive after 753 s with the  build's own synthesis
+               hints of R13's synthesis, and
+               proven in about a minute with
+               those of the patched copy's
+               synthesis
+ER-13 low      All 21 flops of the count's leaf   Kept, because hold is met at SS and FF  the sign-off's slack check of the
+               are on chain 5, so                 in both modes. The hop is listed with   shift mode and check-scan-shift on
+               ``drop_recent_q[1]`` joins chain 6 the chain table                         the ECO database
+               between two ``energy_0_q`` flops
+               of lane 1 behind
+               ``u_energy_0_gate``, 15.0 um away.
+               Hold into its SI is 18.6 ps at FF,
+               the least of the new paths
+ER-14 low      The first draft strips and routes  As ER-2. The worst crossing skew stays  check-clocks on the ECO database and
+               again each net it touches, among   at -28.51 ps at SS (R13 -28.61 ps),     the sign-off's frozen check (nets
+               them ``clknet_leaf_72_clk`` and    because it starts on another leaf       routed anew)
+               the SE nets ``net186`` and
+               ``net191`` of 33 sinks each, and
+               the router also moved ``_000075_``
+               and ``_014218_``. The leaf's 21
+               old sinks arrive 1.5 to 2.1 ps
+               later at SS, and hold at
+               ``report_count_q[15]`` SI falls
+               from 4.4 to 3.2 ps at FF
+ER-15 low      The ECO's ``eco`` target overrode  The new target takes a name of its own. open, make's warning fails no build
+               the timing ECO target of the       Renaming the release's target instead
+               release's layout flow, and make    edits a frozen flow file
+               only warned of it
+ER-16 none     ``rst_n`` and ``lite_rst_n`` at    none needed (ER-8 for the cycles just   ``+test=drop_count`` (both resets at
+               random points, below and at 65,535 before ``rst_n``)                       65,535 in both phases)
+               (903 ``rst_n`` at 65,535), with
+               drops in the cycles before, during
+               and after. ``rst_n`` clears 65,535
+               with no event, ``lite_rst_n``
+               leaves the count, and every bit
+               matches release 1.1
+ER-17 none     Drops back to back in both         none needed                             ``+test=drop_count``
+               ``lite_clk`` phases, 910 drops
+               from 65,534 and 1.38 million at
+               65,535. Drops in the two ``clk``
+               cycles after a ``lite_clk`` edge
+               set the bit at the next two edges,
+               and two drops across an edge at
+               the next edge only, as in release
+               1.1
+ER-18 none     Reads of ``DROP_COUNT`` and        none needed                             ``+test=drop_count`` for the reads,
+               ``IRQ_STATUS`` and clears of                                               open for the clears (ER-6)
+               ``BUNDLE_DROPPED`` in the
+               ``lite_clk`` cycle of a drop
+               (146,290 clears). A read returns
+               the count from before the edge,
+               65,535 at the top, and a clear
+               leaves the new event's bit set
+ER-19 none     Event edges of the patched RTL     none needed                             open (ER-6)
+               against release 1.1 in lockstep
+               from the same pins, over 16.8
+               million ``clk`` cycles with 4.3
+               million drops and random resets,
+               reads and clears. ``irq``,
+               ``IRQ_STATUS`` and every handshake
+               agree on every cycle
+ER-20 none     The first draft's layout at gate   none needed                             check-xprop and check-scan-shift on
+               level in lockstep with release                                             the ECO database (eco-checks)
+               1.1, 1.6 million cycles through
+               65,535 and three ``rst_n`` at it.
+               Outputs and reads agree, and
+               check-xprop and check-scan-shift
+               pass on its netlist
+ER-21 none     Hold at FF of every new path in    none needed                             the sign-off's slack and crossings
+               both modes: ``drop_recent_q`` D                                            checks of the ECO configuration
+               73.9 and 34.7 ps, SI 35.3 and 18.6
+               ps, SE 237 and 167 ps, the hops
+               out 33.0 and 30.4 ps,
+               ``irq_status_q[1]`` 54.9 ps and
+               ``read_data_q[0]`` 58.5 ps. The
+               new crossing paths keep 526 ps of
+               setup at SS, and the worst slacks
+               are those of R13
+ER-22 none     The first draft's layout against   none needed                             the sign-off's frozen check
+               R13's DEF: no cell moved or
+               removed apart from fillers, 17
+               cells added, 30 nets connected
+               anew and 32 routed anew
+ER-23 none     ``read_data_q[0]`` loads only when none needed                             ``+test=config`` (register defaults)
+               its clock gate ``clockgate$_1``
+               opens with ``read_execute_q``, so
+               the new term at its D pin cannot
+               alter a response held for
+               ``rready``. ``ID`` reads
+               0x5A530101
+===== ======== ================================== ======================================= =====================================
