@@ -119,12 +119,17 @@ bench:
 # ------------------------------------------------------------------
 # Landing check
 # ------------------------------------------------------------------
-ci: model-check bench place equivalence early check-floorplan check-floorplan-selftest
+ci: model-check bench place equivalence early check-floorplan check-floorplan-selftest eco-model-check eco-bench
 
 # ------------------------------------------------------------------
 # Clock tree, routing and hand-off
 # ------------------------------------------------------------------
 include flow/backend.mk
+
+# ------------------------------------------------------------------
+# Functional ECO of release 1.2
+# ------------------------------------------------------------------
+include eco/eco.mk
 
 # ------------------------------------------------------------------
 # Project checks
@@ -140,9 +145,11 @@ include scripts/checks.mk
 feed-points: $(BUILD)/final.odb
 	DB=$(BUILD)/final.odb POWER_TOML=signoff/zaniah.power.toml $(LAYOUT) scripts/feed_points.tcl
 
+# Release 1.1 first, then the ECO of release 1.2 on its layout
 signoff: views feed-points
 	$(SIGNOFF)
 	$(MAKE) checks checks-selftest
+	$(MAKE) eco-signoff
 
 # ------------------------------------------------------------------
 # Pictures

@@ -3,7 +3,7 @@
 # Clock tree, routing, ECO and hand-off views
 # ------------------------------------------------------------------
 
-.PHONY: cts route final views eco
+.PHONY: cts route final views timing-eco
 
 PLATFORM  = $(FLOW_HOME)/platforms/asap7
 VIEWS     = $(BUILD)/views
@@ -23,7 +23,11 @@ $(eval $(call stamp,eco,flow/eco.tcl $(COMMON) $(STAMPS)/final.hash))
 # ------------------------------------------------------------------
 $(eval $(call stage,8_cts,cts,$(BUILD)/7_placed.odb))
 $(eval $(call stage,10_droute,route,$(BUILD)/8_cts.odb))
+# The ECO's folder holds a final layout that the ECO made, so its views
+# and checks are run there without the stages that lead to it.
+ifndef ECO_LAYOUT
 $(eval $(call stage,final,finish,$(BUILD)/10_droute.odb $(BUILD)/10_vt_swap.tsv))
+endif
 
 # The swap list is the stage's result, since its session holds the
 # extracted wires and the routed layout is kept as it is.
@@ -44,7 +48,7 @@ route: $(BUILD)/10_droute.odb
 
 final: $(BUILD)/final.odb $(BUILD)/final.gds
 
-eco: $(BUILD)/eco.odb $(BUILD)/eco.gds
+timing-eco: $(BUILD)/eco.odb $(BUILD)/eco.gds
 	@cat $(BUILD)/reports/eco_before_wns.rpt
 
 # ------------------------------------------------------------------
