@@ -106,7 +106,7 @@ check-floorplan-selftest: $(BUILD)/7_placed.odb
 # ------------------------------------------------------------------
 # Model and bench
 # ------------------------------------------------------------------
-.PHONY: model-check bench
+.PHONY: model-check bench bench-runs
 
 model-check:
 	python3 model/test_model.py
@@ -116,10 +116,15 @@ model-check:
 bench:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/bench -j $(THREADS)
 
+# Release 1.1's RTL and bench are frozen, so the landing check runs its
+# bench without mutants and coverage, which the whole sign-off keeps.
+bench-runs:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench -j $(THREADS)
+
 # ------------------------------------------------------------------
 # Landing check
 # ------------------------------------------------------------------
-ci: model-check bench place equivalence early check-floorplan check-floorplan-selftest eco-model-check eco-bench
+ci: model-check bench-runs place equivalence early check-floorplan check-floorplan-selftest eco-model-check eco-bench
 
 # ------------------------------------------------------------------
 # Clock tree, routing and hand-off
