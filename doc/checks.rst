@@ -48,7 +48,19 @@ check-scan-shift  netlist with stitched chains               every chain returns
                                                              (Specification, section 6.4)
 check-xprop       synthesized or final netlist               no control output unknown after
                                                              reset (Specification, section 6.2)
+eco-chains        chain tables of R13 and of the ECO layout  each chain's clock and polarity as
+                                                             on R13, none longer than R13's
+                                                             longest (Specification, section
+                                                             6.4)
 ================= ========================================== ====================================
+
+``make eco-checks`` runs every check of the table on the ECO layout of
+release 1.2 (``build/zaniah_eco/final.odb``), then ``eco-chains`` and
+``eco-paths``. ``eco-paths`` (``scripts/eco_paths.tcl``) reports the worst
+setup path at SS and hold path at FF through each cell that the ECO added, in
+both modes, on the sign-off's parasitics of the ECO layout. It has no limit,
+since the sign-off's slack check judges every path, and fails only when a
+file, a cell or a path through a cell is missing.
 
 3 Stage use
 ===========
@@ -178,4 +190,6 @@ check-clocks-selftest      every ``lite_clk`` tree buffer made a BUFx2
 check-hotspot-selftest     the die of the DEF drawn three times as large
 check-scan-shift-selftest  the scan enable of one flip-flop tied low
 check-xprop-selftest       the core reset port disconnected
+eco-chains-selftest        chain 1 of the ECO layout's table made not to
+                           invert
 ========================== ===================================================

@@ -207,17 +207,17 @@ ER-8  low      A drop whose count edge is the     RTL kept, because the cycle be
                (Specification, section 6.2) and
                the interface now sets the bit for
                every drop
-ER-9  medium   Chains 5 and 6 hold 706 flops and  Chain table of the integration notes    eco-chains for the netlist, open for
-               still invert, but the integration  taken from the ECO netlist, the rule by the notes
-               notes list them at 705 and give a  length replaced by the table, and the
-               chain's polarity by its length (an inverter after each ``drop_recent_q``
+ER-9  medium   Chains 5 and 6 hold 706 flops and  Chain table of the integration notes    eco-chains for the netlist, and the
+               still invert, but the integration  taken from the ECO netlist, the rule by E1 table of the integration notes,
+               notes list them at 705 and give a  length replaced by the table, and the   section 5, from check-scan-shift of
+               chain's polarity by its length (an inverter after each ``drop_recent_q``   run C4
                odd chain inverts)                 flop named
-ER-10 medium   The first draft names 15 new nets  Nets named apart from cells (the        open, the netlist passed
-               after the cells that drive them    ``net_eco_`` prefix of the current      check-scan-shift, check-xprop and the
-               (``eco_drop_any_zero`` and         script)                                 equivalence check with the clash
-               others), so its netlist holds an
-               instance and a net of one name in
-               module ``zaniah``, which Verilog
+ER-10 medium   The first draft names 15 new nets  Nets named apart from cells (the        the sign-off's netlist reader, which
+               after the cells that drive them    ``net_eco_`` prefix of the current      refused the first draft's netlist
+               (``eco_drop_any_zero`` and         script)                                 (a cell with the name of a signal),
+               others), so its netlist holds an                                           so equiv, rtl, structure and
+               instance and a net of one name in                                          crossings stopped on it; the own
+               module ``zaniah``, which Verilog                                           checks passed it
                does not allow. The simulator
                warns of each
 ER-11 low      The first draft's log holds timer  The warning suppressed only once the    the ECO's make rule
@@ -254,10 +254,11 @@ ER-14 low      The first draft strips and routes  As ER-2. The worst crossing sk
                later at SS, and hold at
                ``report_count_q[15]`` SI falls
                from 4.4 to 3.2 ps at FF
-ER-15 low      The ECO's ``eco`` target overrode  The new target takes a name of its own. open, make's warning fails no build
-               the timing ECO target of the       Renaming the release's target instead
-               release's layout flow, and make    edits a frozen flow file
-               only warned of it
+ER-15 low      The ECO's ``eco`` target overrode  ``make eco`` must run this ECO, so the  the clean rebuild of R13 in the
+               the timing ECO target of the       release's timing ECO target is renamed  release run of 1.2, byte for byte
+               release's layout flow, and make    ``timing-eco`` in the make include.
+               only warned of it                  That file is no input of any layout
+                                                  stage, and no flow script changes
 ER-16 none     ``rst_n`` and ``lite_rst_n`` at    none needed (ER-8 for the cycles just   ``+test=drop_count`` (both resets at
                random points, below and at 65,535 before ``rst_n``)                       65,535 in both phases)
                (903 ``rst_n`` at 65,535), with

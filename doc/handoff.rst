@@ -119,3 +119,33 @@ From ``lite_clk``  44      ``u_config.threshold_q`` captures from
                            at FF
 Other short paths  15      single paths
 ================== ======= ==============================================
+
+5 Release 1.2 ECO layout
+========================
+
+Release 1.2 is the ECO layout E1, made from the routed database of R13 by
+``make eco`` (Zaniah-SIC Release 1.2 ECO record). ``make eco-views`` builds
+its views under ``build/zaniah_eco/views/``, with the names, contents and
+checks of section 1, and ``make eco-checks`` runs the own checks on it. The
+netlist of the views is the ECO's final netlist, and the reference netlist
+of its equivalence check is the patched RTL synthesized with the release's
+script, ``build/zaniah_eco/synth/zaniah.v``.
+
+E1 holds the cells of R13 at their places and 17 cells more, with none
+removed or resized, so the tree, the Vt mix and the stage use are those of
+R13 within rounding. The figures that the own checks measured on E1 (run
+C4) are given in the following table.
+
+=============================== ============== ==============
+Figure                          R13 (C3)       E1 (C4)
+=============================== ============== ==============
+Vt mix, LVT / RVT / SLVT        24.66 / 75.34  24.65 / 75.35
+                                / 0.00%        / 0.00%
+Utilization                     57.16%         57.17%
+Worst stage use                 742.8 ps       742.8 ps
+Register fanout                 24             24
+Crossing skew, func, SS / FF    -28.61 /       -28.51 /
+                                -24.24 ps      -24.24 ps
+Crossing skew, shift, SS / FF   -28.23 /       -28.13 /
+                                -24.13 ps      -24.13 ps
+=============================== ============== ==============

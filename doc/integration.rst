@@ -31,6 +31,17 @@ release 1.0. A parent sees the changes in the pin positions (section 2), the
 clock tree and its gates (section 3.2), the timing of ``scan_en`` in shift
 (section 5) and the power (section 6.3).
 
+Release 1.2 changes the register file by an ECO on the routed layout R13
+(layout E1, Zaniah-SIC Release 1.2 ECO record). ``DROP_COUNT`` stops at
+65535, ``BUNDLE_DROPPED`` is set for every drop and ``ID`` reads 0x5A530101
+(Zaniah-SIC Interface, sections 5.3 and 5.4). The ports, pins, pin order,
+outline, placement of every R13 cell and the clock tree are those of R13.
+Seventeen cells are added beside the drop count and the register file, among
+them two flip-flops on two scan chains (section 5). The views of E1 lie under
+``build/zaniah_eco/views/`` with the same names as those of R13 (Zaniah-SIC
+Hand-off Record, section 5), and the figures of this document hold for E1
+where section 9 does not say otherwise.
+
 2 Pins
 ======
 
@@ -182,9 +193,28 @@ Chains                            Clock        Flip-flops  Polarity
 15                                ``lite_clk`` 601         inverting
 ================================= ============ =========== ==============
 
-The scan cells have only an inverting output, so a chain of an odd number of
-flip-flops returns its input inverted. The chains hold 11,182 flip-flops, and
-a full load takes 706 shift cycles.
+The scan cells have only an inverting output, so a chain without an inverter
+between its flip-flops returns its input inverted when it holds an odd number
+of them. The chains hold 11,182 flip-flops, and a full load takes 706 shift
+cycles.
+
+Layout E1 of release 1.2 adds ``u_sequencer.drop_recent_q[0]`` to chain 5,
+between ``drop_count_q[6]`` and ``drop_count_q[2]``, and
+``u_sequencer.drop_recent_q[1]`` to chain 6, between two ``energy_0_q``
+flip-flops of lane 1. Each is followed by an inverter, so both chains keep
+their polarity. The following table gives the chains of E1, traced from its
+final netlist, and every chain returned its pattern in the shift test of run
+C4. The chains hold 11,184 flip-flops, and a full load still takes 706 shift
+cycles.
+
+================================= ============ =========== ==============
+Chains (E1)                       Clock        Flip-flops  Polarity
+================================= ============ =========== ==============
+0, 1, 3, 8, 10, 11, 13            ``clk``      705 each    inverting
+5, 6                              ``clk``      706 each    inverting
+2, 4, 7, 9, 12, 14                ``clk``      706 each    not inverting
+15                                ``lite_clk`` 601         inverting
+================================= ============ =========== ==============
 
 6 Power
 =======

@@ -205,7 +205,7 @@ The register map is as follows.
 ====== ==================== ====== ============ ========================================
 Offset Name                 Access Reset        Bits
 ====== ==================== ====== ============ ========================================
-0x00   ``ID``               RO     0x5A530100   block identifier and version
+0x00   ``ID``               RO     0x5A530101   block identifier and version
 0x04   ``CONTROL``          WO     0            [0] ``APPLY``, reads 0
 0x08   ``STATUS``           RO     --           [0] core in reset, [1] bundle in flight,
                                                 [2] report in progress
@@ -226,23 +226,43 @@ Offset Name                 Access Reset        Bits
 0x44   ``CANCEL_LATENCY``   RO     0            [7:0], largest of the last bundle
 0x48   ``DECISION_LATENCY`` RO     0            [7:0], largest of the last bundle
 0x4C   ``REPORT_COUNT``     RO     0            [15:0], reports ended since ``rst_n``
-0x50   ``DROP_COUNT``       RO     0            [15:0], bundles dropped since ``rst_n``
+0x50   ``DROP_COUNT``       RO     0            [15:0], bundles dropped since ``rst_n``,
+                                                stops at 65535
 ====== ==================== ====== ============ ========================================
 
 The default coefficients are ``C0`` to ``C4`` = 102, 102, 104, 102, 102,
 which sum to 512 (a gain of 1.0). Unused bits read 0. ``REPORT_COUNT``,
 ``DROP_COUNT`` and the latency registers are reset by ``rst_n`` and count in
-the ``clk`` domain, and both counters wrap from 65535 to 0.
+the ``clk`` domain. ``REPORT_COUNT`` wraps from 65535 to 0. ``DROP_COUNT``
+stops at 65535, so that many drops between two reads never read as none,
+and only ``rst_n`` clears it.
+
+``ID`` tells the releases apart, as the following table shows. Releases 1.0
+and 1.1 differ only in their layout.
+
+======= ============ ==========================================================
+Release ``ID``       Register file
+======= ============ ==========================================================
+1.0     0x5A530100   ``DROP_COUNT`` wraps, ``BUNDLE_DROPPED`` on a count change
+1.1     0x5A530100   as release 1.0
+1.2     0x5A530101   ``DROP_COUNT`` stops at 65535, ``BUNDLE_DROPPED`` on
+                     every drop
+======= ============ ==========================================================
 
 5.4 Interrupts
 --------------
 
-``REPORT_DONE`` is set when ``REPORT_COUNT`` changes and ``BUNDLE_DROPPED``
-when ``DROP_COUNT`` changes, as seen in the ``lite_clk`` domain. Several
-events within one ``lite_clk`` period set the bit once, and the counters give
-the number. ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero.
+``REPORT_DONE`` is set when ``REPORT_COUNT`` changes, as seen in the
+``lite_clk`` domain. ``BUNDLE_DROPPED`` is set for every dropped bundle, at
+the ``lite_clk`` edge that first sees ``DROP_COUNT`` move, or would see it
+move once the count has stopped at 65535. Several events within one
+``lite_clk`` period set the bit once, and the counters give the number up to
+their limits. ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero.
 Neither reset sets a status bit. A count that changes while either domain is
-in reset sets no bit.
+in reset sets no bit. Nor does a drop that is counted at the ``clk`` edge at
+which the core enters reset, or at a ``lite_clk`` edge one ``clk`` cycle
+before it, because the ``lite_clk`` edge that would see it already sees the
+core in reset. Releases 1.1 and 1.2 behave alike here.
 
 6 Integration
 =============

@@ -365,8 +365,11 @@ cancellation latency. The value is set from the first synthesis (section 8).
 ``clk`` and ``lite_clk`` come from one source with rising edges aligned at the
 pins, and are timed together. A path between them has one ``clk`` period. An
 event that crosses between the domains is carried by a level or a counter that
-holds each value for at least one ``lite_clk`` period. There are no
-asynchronous inputs and no synchronisers.
+holds each value for at least one ``lite_clk`` period. A dropped bundle also
+crosses as a pulse that two ``clk`` flip-flops (``drop_recent_q``) hold for
+two ``clk`` cycles, so exactly one ``lite_clk`` edge samples it, also once the
+drop count has stopped at 65535 (release 1.2). There are no asynchronous
+inputs and no synchronisers.
 
 6.2 Resets
 ----------
@@ -396,7 +399,13 @@ with its shadow set, and the next load pass copies the defaults.
 Each domain passes its reset state to the other as a level. While either
 domain is in reset, the ``lite_clk`` registers that receive the report and
 drop counters follow them, so a reset of one domain neither invents nor loses
-an interrupt event for a count that changes outside the reset.
+an interrupt event for a count that changes outside the reset. A drop counted
+at the ``clk`` edge at which the core enters reset, or at a ``lite_clk`` edge
+one ``clk`` cycle before it, is seen only once the core is in reset and sets
+no bit. The
+``drop_recent_q`` flip-flops have no reset. ``bundle_dropped`` is low while
+``rst_n`` is low, so they are clear within four cycles of it, and the drop
+event is masked while either domain is in reset.
 
 Every clock gate of the RTL is open while its domain is in reset, so
 synchronous resets reach gated registers. The gates that synthesis infers
@@ -438,7 +447,10 @@ chains keep their lengths and their pins.
 The cloned chosen-port, cover-code and coefficient registers are on chains
 like every other flip-flop. Every clock gate, of the RTL or inferred, takes
 ``scan_en`` as its test enable. The scan cells have only an inverting output, so a chain inverts
-between flip-flops.
+between flip-flops. Release 1.2 adds the two ``drop_recent_q`` flip-flops
+by ECO, each to a different chain of 705 ``clk`` flip-flops with an inverter
+after it, so those chains hold 706 and still invert, and a full load stays
+706 cycles.
 
 6.5 Clock gating
 ----------------
@@ -449,8 +461,8 @@ at least 8 bits, and change on under 15% of the workload's cycles, with at
 most 32 bits behind a gate. The groups are listed by
 ``scripts/gating_candidates.py`` from the activity of the sign-off's workload
 run. The status counts that ``lite_clk`` reads (cancellation and decision
-latency, report and drop counts) stay ungated, so that their clock arrives
-with the other ``clk`` registers at the crossing.
+latency, report and drop counts, and ``drop_recent_q``) stay ungated, so
+that their clock arrives with the other ``clk`` registers at the crossing.
 
 7 Physical design
 =================
