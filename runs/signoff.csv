@@ -16,3 +16,20 @@ zaniah,setup_slack_ns,0.014283
 zaniah,synth_cells,47796
 zaniah,timed_endpoints,58257
 zaniah,wire_length_um,426911
+zaniah_eco,bench_bundle_cycles,1536
+zaniah_eco,bench_cancel_latency_cycles,20
+zaniah_eco,bench_cycles,12927
+zaniah_eco,bench_decision_latency_cycles,8
+zaniah_eco,cell_area_um2,8532.23
+zaniah_eco,core_area_um2,29666
+zaniah_eco,die_area_um2,31205.2
+zaniah_eco,excepted_endpoints,0
+zaniah_eco,exceptions,1
+zaniah_eco,hold_slack_ns,0.002924
+zaniah_eco,logic_power_mw,19.3031
+zaniah_eco,period_ns,0.888889
+zaniah_eco,power_mw,40.3797
+zaniah_eco,setup_slack_ns,0.014283
+zaniah_eco,synth_cells,47781
+zaniah_eco,timed_endpoints,58267
+zaniah_eco,wire_length_um,426999
