@@ -440,6 +440,12 @@ project's own checks passed on layout R13 (run C3). The clean rebuild S9
 reproduced R13 and passed the whole sign-off, every own check and every
 self-test. The block closes with the figures of S8, and the README states
 whether it is released.
+
+For release 1.2, sign-off run S11 passed every check that applies on the
+ECO layout E1, and the own checks passed on it (run C4). E1 differs from the
+figures of this document only as follows: 52,170 standard cells, 8,532 um2 of
+cell area, a largest crossing skew of -28.51 ps at SS, and the chain table of
+section 5. Its timing views, not those of R13, go with its netlist.
 The following weaknesses remain.
 
 - Estimates. The timing figures on SRAM paths, the SRAM power and the IR drop

@@ -32,6 +32,7 @@ R10   --         2     detailed route    +32.3  0     +10.4  9        0     17,2
 R11   --         2     detailed route    +17.6  0     +8.7   8        0     17,167
 R12   --         2     detailed route    +28.5  0     +8.2   9        0     17,148
 R13   cb729f0    2     detailed route    +26.9  0     +2.9   6        0     17,097
+E1    e17e804    2     ECO on R13        +9.3   0     +0.0   --       0     17,099
 ===== ========== ===== ================= ====== ===== ====== ======== ===== ========
 
 2 Records
@@ -58,14 +59,21 @@ R13   cb729f0    2     detailed route    +26.9  0     +2.9   6        0     17,0
   causes, ``scan_en`` in shift), and sign-off run S8 on R13.
 - s9_release.rst: ``make signoff`` from a clean checkout (S9) and the release
   run (S10) of release 1.1.
+- e1_drop_count_eco.rst: the functional ECO of release 1.2 on R13 (layout
+  E1), its cells, frozen figures and new paths, sign-off run S11 and own
+  checks C4, the clean rebuild S12 and the release run S13.
 
 Sign-off runs S1 to S5 read the layouts R4 to R8 in turn, S6 and S7 the
-clean rebuild of R8, S8 the layout R13, and S9 and S10 the clean rebuild
-of R13.
+clean rebuild of R8, S8 the layout R13, S9 and S10 the clean rebuild
+of R13, S11 the ECO layout E1, and S12 and S13 the clean rebuild of R13 and
+E1.
 WNS, hold and overflow of R7 to R13 are the flow's own figures after
 detailed routing and at global route (edges one track over), and the
 sign-off figures are in the records. From R9 on, the WNS is read before the
 threshold swap on the routed layout, which spends setup slack down to its
 10 ps guard band. R9 to R12 were built from the working tree between
-commits and are described in the record of the power recovery.
+commits and are described in the record of the power recovery. The WNS and
+hold of E1 are the flow's after the ECO, on its own extraction, and equal its
+figures for R13 before the ECO. The sign-off gives +14.3 and +2.9 ps for
+both layouts.
 runs/signoff.csv holds the figures that the last recorded run, S8, wrote.
