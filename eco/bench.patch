@@ -1,6 +1,6 @@
 diff -ru a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-25 14:20:00.627936378 +0000
-+++ b/tb/README.rst	2026-12-25 15:10:23.394338601 +0000
+--- a/tb/README.rst
++++ b/tb/README.rst
 @@ -11,9 +11,10 @@
  ===========
  
@@ -25,13 +25,15 @@ diff -ru a/tb/README.rst b/tb/README.rst
  Latencies                 ``CANCEL_LATENCY`` and ``DECISION_LATENCY`` read
                            the model's values when a case ends, and at most
                            30 and 10 after every case
-@@ -79,14 +81,18 @@
+@@ -79,14 +81,20 @@
                              first-cycle accesses, count changes against  interface 5.2, 5.4,     ``lite_rst_n``, no interrupt invented or lost,
                              reset edges in both ``clk`` phases, APPLY    DR-3, DR-4, DR-5        APPLY kept by ``rst_n``, no response to an
                              against both resets                                                  APPLY that ``lite_rst_n`` drops
-+``+test=drop_count``        131,096 framing drops in two climbs to       interface 5.3, 5.4,     ``DROP_COUNT`` held at 65,535,
-+                            65,535, drops and reads at the top, a        specification 6.2       ``BUNDLE_DROPPED`` and ``irq`` on every drop,
-+                            report, both resets at the top                                       no event from either reset
++``+test=drop_count``        655,413 framing drops in ten climbs to       interface 5.3, 5.4,     ``DROP_COUNT`` held at 65,535,
++                            65,535, drops and reads at the top, event    specification 6.2,      ``BUNDLE_DROPPED`` and ``irq`` on every drop,
++                            edges, clears and ``rst_n`` against drops    ER-6, ER-7, ER-8        ``irq`` at the edges of release 1.1, no event
++                            below and at the top, a report, both resets                          from either reset
++                            at the top
  =========================== ============================================ ======================= ==============================================
  
  Every run prints ``FIGURE cancel_latency_cycles``, ``FIGURE
@@ -40,13 +42,13 @@ diff -ru a/tb/README.rst b/tb/README.rst
  
 -The seven runs simulated for 1.3 s and 2.4 s together in two sign-off
 -Verilator runs of the bench of commit fdd5781, against a budget of 40 s.
-+The eight runs simulated for 3.1 s together in a sign-off Verilator run on
-+the RTL of release 1.2, 1.1 s of it in the 201,021 cycles of the drop_count
-+run, against a budget of 40 s.
++The eight runs simulated for 6.1 s together in a sign-off Verilator run on
++the RTL of release 1.2, 4.7 s of it in the 990,877 cycles of the drop_count
++run, against a budget of 40 s for each run.
  ``runs.txt`` may hold at most twelve runs.
  
  3 Reset tests
-@@ -135,7 +141,54 @@
+@@ -135,7 +143,130 @@
  every staged register must read its default, and ``staged_unapplied`` must
  give reports of the applied defaults.
  
@@ -54,7 +56,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
 +4 Drop count tests
 +==================
 +
-+The drop_count run takes ``DROP_COUNT`` to 65,535 twice. A climb drops
++The drop_count run takes ``DROP_COUNT`` to 65,535 ten times. A climb drops
 +bundles back to back, each pair by a beat that opens a bundle and a start
 +beat with ``tlast``, which drops the open bundle and itself in three cycles.
 +A single drop is a start beat with ``tlast``. Before each event the bench
@@ -66,6 +68,12 @@ diff -ru a/tb/README.rst b/tb/README.rst
 +========================================= =====================================
 +Step                                      Expected
 +========================================= =====================================
++one drop, then two drops, below 65,535    ``BUNDLE_DROPPED`` set, ``irq`` at
++from each ``lite_clk`` phase              the edge of section 4.1
++clears against a drop's event below       as section 4.2
++65,535, from each phase
++drop 0 to 3 cycles before ``rst_n``,      as section 4.3, ``DROP_COUNT`` 0
++from each phase
 +65,518 drops                              ``DROP_COUNT`` 65,518,
 +                                          ``REPORT_COUNT`` 0
 +16 reads, each with a single drop offered the count before or after the drop,
@@ -75,6 +83,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
 +                                          ``BUNDLE_DROPPED`` set
 +one drop, then two drops, at 65,535 from  ``DROP_COUNT`` 65,535,
 +each ``lite_clk`` phase                   ``BUNDLE_DROPPED`` set each time
++clears against a drop's event at 65,535   as section 4.2
 +16 reads against drops as above           65,535 in every read,
 +                                          ``BUNDLE_DROPPED`` after every drop
 +``single_port`` without its reads         bit-exact, ``REPORT_COUNT`` 1,
@@ -91,6 +100,8 @@ diff -ru a/tb/README.rst b/tb/README.rst
 +                                          ``BUNDLE_DROPPED`` set
 +``rst_n`` at 65,535 in the other ``clk``  as for the first ``rst_n``
 +phase
++eight climbs to 65,535, each ending in a  as section 4.3, ``DROP_COUNT`` 0
++drop 0 to 3 cycles before ``rst_n``
 +========================================= =====================================
 +
 +The two drops of one start beat reach the counter in consecutive ``clk``
@@ -98,11 +109,78 @@ diff -ru a/tb/README.rst b/tb/README.rst
 +The two drops at 65,534 also check that the count stops in the cycle after
 +it reaches 65,535.
 +
++4.1 Event edges
++---------------
++
++With ``BUNDLE_DROPPED`` enabled, ``irq`` rises at the ``lite_clk`` edge that
++sets the bit. Every drop made after a clear, the reads against drops
++included, is checked for that edge, counted in ``clk`` cycles from the edge
++that takes the drop's tlast beat. The offsets were measured on release 1.1
++with the count below 65,535, and the interface asks for the same edge at
++65,535. They are given in the following table.
++
++==================================== ==================
++Beat with tlast taken                ``irq`` rises
++==================================== ==================
++at a ``lite_clk`` edge (phase 0)     4 cycles later
++between two ``lite_clk`` edges       3 cycles later
++(phase 1)
++==================================== ==================
++
++Two drops from one start beat give the edge of their first drop. The first
++edge measured for each phase and number of drops is kept, once below 65,535
++and once at it, and the run ends by comparing the two. It fails when they
++differ or when either was never measured.
++
++4.2 Clears against events
++-------------------------
++
++In release 1.1 a W1C write acts at the ``lite_clk`` edge after its
++handshake, and the clears are planned on that. The bench measures the handshake delay of a write offered from one phase, offers the
++clear of ``BUNDLE_DROPPED`` from the same phase, and places a single drop so
++that the clear acts one ``lite_clk`` edge before the drop's event, at it, or
++one or two edges after it. ``irq`` is compared at every ``clk`` edge of the
++window, and ``IRQ_STATUS`` is read at its end. Each placement is made from
++both phases, below 65,535 and at it, with the results in the following
++table.
++
++==================================== =========================================
++Clear acts                           Expected
++==================================== =========================================
++one edge before the event            bit set at the event and kept
++at the event's edge                  bit set, because the event wins
++one or two edges after the event     bit set at the event, cleared by the
++                                     write and not set again
++==================================== =========================================
++
++4.3 Drops against rst_n
++-----------------------
++
++A single drop is placed so that its tlast beat is taken 0 to 3 ``clk``
++cycles before the edge that samples ``rst_n`` low. Each placement is made
++from both phases, once below 65,535 and once after a climb to 65,535.
++``BUNDLE_DROPPED`` and ``irq`` must equal those of release 1.1 below
++65,535, which the following table gives, and ``DROP_COUNT`` reads 0
++afterwards.
++
++============== ============ ==========================================
++Cycles before  Phase 0      Phase 1
++============== ============ ==========================================
++0, 1, 2        no bit       no bit
++3              no bit       bit set, ``irq`` 3 cycles after the beat
++============== ============ ==========================================
++
++Drops at 0 and 1 cycles never reach the counter. At 2 cycles the count
++moves at the edge that samples ``rst_n`` low, and at 3 cycles in phase 0 at
++the ``lite_clk`` edge one cycle before it. In both cases the ``lite_clk``
++edge that would see the drop already sees the core in reset (Zaniah-SIC
++Specification, section 6.2).
++
 +5 Running
  =========
  
  Verilator builds and runs the testbench from the project's root:
-@@ -146,10 +199,11 @@
+@@ -146,10 +277,11 @@
         -Mdir build/tb/obj tb/zaniah_tb.sv rtl/*.v sim/*.v
     build/tb/obj/Vzaniah_tb +test=workload +period_ns=0.888889
  
@@ -117,7 +195,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
  ==================
  
  The mutant check draws with seed 1. Sign-off run S2 left six survivors. In
-@@ -215,3 +269,13 @@
+@@ -215,3 +347,19 @@
  visible at the ports. Whether ``m_axis_tready`` held low spans the next
  bundle's first decision is likewise not observable, so the report-stall case
  rests on bit-exact reports.
@@ -131,17 +209,23 @@ diff -ru a/tb/README.rst b/tb/README.rst
 +A drop inside ``lite_rst_n`` while ``DROP_COUNT`` stands at 65,535 is not
 +checked, because the specification gives its rule for events inside a reset
 +for a count that changes.
++
++The interface gives no latency from a beat to ``DROP_COUNT`` or to the
++interrupt, so the event edges of section 4.1 tie the bench to the latency of
++release 1.1. A design that changes it needs new offsets. The clears and the
++drops against ``rst_n`` use single drops, so a clear or a reset against the
++second count of two drops from one start beat is not checked.
 diff -ru a/tb/runs.txt b/tb/runs.txt
---- a/tb/runs.txt	2026-12-25 14:20:00.628050752 +0000
-+++ b/tb/runs.txt	2026-12-25 15:05:03.410329626 +0000
+--- a/tb/runs.txt
++++ b/tb/runs.txt
 @@ -5,3 +5,4 @@
  +test=review
  +test=config
  +test=resets
 ++test=drop_count
 diff -ru a/tb/zaniah_tb.sv b/tb/zaniah_tb.sv
---- a/tb/zaniah_tb.sv	2026-12-25 14:20:00.628263040 +0000
-+++ b/tb/zaniah_tb.sv	2026-12-25 15:10:29.445342864 +0000
+--- a/tb/zaniah_tb.sv
++++ b/tb/zaniah_tb.sv
 @@ -18,6 +18,7 @@
    localparam int QUIET_CYCLES   = 64;
    localparam int STALL_CYCLES   = 2500;
@@ -236,7 +320,7 @@ diff -ru a/tb/zaniah_tb.sv b/tb/zaniah_tb.sv
        8'h14:   return 32'h00100000;
        8'h1C:   return 32'h00000006;
        8'h20:   return 32'h00660066;
-@@ -1581,11 +1594,185 @@
+@@ -1581,11 +1594,396 @@
    endtask
  
    // =========================================================================
@@ -278,19 +362,90 @@ diff -ru a/tb/zaniah_tb.sv b/tb/zaniah_tb.sv
 +    expect_status(2'b00, enable, "after clearing");
 +  endtask
 +
++  // Event edges of release 1.1, in clk cycles from the edge that takes a
++  // drop's tlast beat to the edge at which irq rises. Index 0 is a beat
++  // taken at a lite_clk edge, index 1 one taken between two. A W1C write
++  // acts at the lite_clk edge after its handshake.
++  localparam int IRQ_EDGE [2] = '{4, 3};
++  localparam int CLEAR_EDGE   = 2;
++
++  // BUNDLE_DROPPED from a drop whose tlast beat is taken 0 to 3 clk cycles
++  // before the edge that samples rst_n low (bit = cycles), by the phase of
++  // that beat, as in release 1.1. Only the drop 3 cycles ahead in phase 1
++  // is seen by a lite_clk edge before the core is in reset.
++  localparam logic [3:0] RESET_DROP_SETS [2] = '{4'b0000, 4'b1000};
++
++  longint       drop_accept    = 0;
++  int           drop_phase     = 0;
++  longint       irq_rise       = -1;
++  bit           irq_watch      = 1'b0;
++  int           irq_edges [2][2][2];
++
++  // First rise of irq since watch_irq, as the number of its clk edge
++  always @(negedge clk) begin : irq_watcher
++    if (irq_watch && irq_rise < 0 && irq === 1'b1)
++      irq_rise = cycle;
++  end
++
++  task automatic watch_irq();
++    if (irq !== 1'b0)
++      fail("irq high when an event edge is to be measured");
++    irq_rise  = -1;
++    irq_watch = 1'b1;
++  endtask
++
++  // A start beat with tlast, offered now, with the edge and phase it is
++  // taken at
++  task automatic offer_drop();
++    offer_now(start_user(), 1'b1);
++    drop_accept = cycle;
++    drop_phase  = e_lite_edge ? 0 : 1;
++  endtask
++
++  // irq rises at the expected edge after a drop. The first edge measured
++  // below 65535 and at 65535 is kept for each number of drops and phase,
++  // so that the two can be compared at the end of the run.
++  function automatic void check_irq_edge(input int drops, input bit at_top, input string what);
++    int measured;
++    measured = irq_rise < 0 ? -1 : int'(irq_rise - drop_accept);
++    irq_watch = 1'b0;
++    if (measured != IRQ_EDGE[drop_phase])
++      fail($sformatf("irq rose %0d cycles after the drop's beat, expected %0d, beat in phase %0d %s",
++                     measured, IRQ_EDGE[drop_phase], drop_phase, what));
++    if (irq_edges[at_top][drops - 1][drop_phase] < 0)
++      irq_edges[at_top][drops - 1][drop_phase] = measured;
++  endfunction
++
++  task automatic compare_irq_edges();
++    for (int drops = 1; drops <= 2; drops++)
++      for (int phase = 0; phase < 2; phase++) begin
++        $display("irq edge after %0d drops, beat in phase %0d: %0d cycles below 65535, %0d at 65535",
++                 drops, phase, irq_edges[0][drops - 1][phase], irq_edges[1][drops - 1][phase]);
++        if (irq_edges[0][drops - 1][phase] < 0 || irq_edges[1][drops - 1][phase] < 0)
++          fail($sformatf("irq edge after %0d drops in phase %0d not measured both below and at 65535",
++                         drops, phase));
++        else if (irq_edges[0][drops - 1][phase] != irq_edges[1][drops - 1][phase])
++          fail($sformatf("irq edge after %0d drops in phase %0d differs at 65535", drops, phase));
++      end
++  endtask
++
 +  // One drop, or two from an interrupting start beat with tlast, offered
 +  // from either phase of lite_clk. IRQ_ENABLE must be BUNDLE_DROPPED.
 +  task automatic drop_event(input int drops, input int phase, input string what);
 +    longint seen;
++    bit     at_top;
 +    clear_status(BUNDLE_DROPPED);
-+    seen = drops_seen;
++    seen   = drops_seen;
++    at_top = (drop_count == DROP_LIMIT);
 +    if (phase == 0) before_lite_edge(); else lite_sync();
++    watch_irq();
 +    if (drops == 2)
 +      offer_now(start_user(), 1'b0);
-+    offer_now(start_user(), 1'b1);
++    offer_drop();
 +    if (drops_seen - seen != drops)
 +      fail($sformatf("%0d drops made for %0d %s", drops_seen - seen, drops, what));
 +    cycles(8);
++    check_irq_edge(drops, at_top, $sformatf("%s, phase %0d", what, phase));
 +    expect_status(BUNDLE_DROPPED, BUNDLE_DROPPED, $sformatf("%s, phase %0d", what, phase));
 +    reg_check(REG_DROP_COUNT, drop_count, $sformatf("%s, phase %0d", what, phase));
 +  endtask
@@ -308,11 +463,12 @@ diff -ru a/tb/zaniah_tb.sv b/tb/zaniah_tb.sv
 +      clear_status(BUNDLE_DROPPED);
 +      previous = drop_count;
 +      lite_sync();
++      watch_irq();
 +      fork
 +        reg_read(REG_DROP_COUNT, data);
 +        begin
 +          cycles(offset);
-+          offer_now(start_user(), 1'b1);
++          offer_drop();
 +        end
 +      join
 +      current = drop_count;
@@ -326,6 +482,7 @@ diff -ru a/tb/zaniah_tb.sv b/tb/zaniah_tb.sv
 +        fail($sformatf("DROP_COUNT read %0d against a drop from %0d to %0d %s", data, previous, current, what));
 +      end
 +      cycles(8);
++      check_irq_edge(1, previous == DROP_LIMIT, $sformatf("with a read %0d cycles earlier %s", offset, what));
 +      expect_status(BUNDLE_DROPPED, BUNDLE_DROPPED, $sformatf("after a read against a drop %s", what));
 +    end
 +    reg_check(REG_DROP_COUNT, drop_count, what);
@@ -381,9 +538,136 @@ diff -ru a/tb/zaniah_tb.sv b/tb/zaniah_tb.sv
 +    drop_event(1, phase, "on the first drop after rst_n");
 +  endtask
 +
++  // A W1C clear of BUNDLE_DROPPED that acts shift lite_clk edges after the
++  // edge at which a drop sets the bit. A clear at the event's own edge
++  // loses to the event, and a later one leaves the bit clear for good.
++  // irq is checked at every clk edge of the window.
++  task automatic clear_against_drop(input int phase, input int shift, input string what);
++    localparam int CLEAR_START = 16;
++    logic [1:0]  write_response, read_response;
++    logic [31:0] data;
++    longint      start, delay, write_cycle, read_cycle;
++    longint      clear_edge, event_edge, accept;
++    bit          cleared, expected, mismatch;
++
++    clear_status(BUNDLE_DROPPED);
++
++    // Handshake delay of a write offered from this lite_clk phase
++    lite_sync();
++    start = cycle;
++    lite_access(1'b1, REG_IRQ_ENABLE, {30'd0, BUNDLE_DROPPED}, 4'hF, 1'b0, 8'h00,
++                write_response, data, read_response, write_cycle, read_cycle);
++    delay = write_cycle - start;
++
++    // CLEAR_START is even, so the clear is offered from the same phase
++    lite_sync();
++    start      = cycle;
++    clear_edge = start + CLEAR_START + delay + CLEAR_EDGE;
++    event_edge = clear_edge - 2 * shift;
++    accept     = event_edge - IRQ_EDGE[phase];
++    cleared    = (shift > 0);
++    mismatch   = 1'b0;
++    watch_irq();
++    fork
++      begin
++        cycles(CLEAR_START);
++        lite_access(1'b1, REG_IRQ_STATUS, {30'd0, BUNDLE_DROPPED}, 4'hF, 1'b0, 8'h00,
++                    write_response, data, read_response, write_cycle, read_cycle);
++      end
++      begin
++        while (cycle < accept - 1)
++          @(negedge clk);
++        offer_drop();
++      end
++      while (cycle < clear_edge + 8) begin
++        @(negedge clk);
++        expected = (cycle >= event_edge) && !(cleared && cycle >= clear_edge);
++        if (!mismatch && irq !== expected) begin
++          mismatch = 1'b1;
++          fail($sformatf("irq %b %0d cycles after the drop's beat, clear %0d lite_clk edges after the event, phase %0d %s",
++                         irq, cycle - accept, shift, phase, what));
++        end
++      end
++    join
++    irq_watch = 1'b0;
++    if (write_cycle != clear_edge - CLEAR_EDGE)
++      fail($sformatf("clear accepted at cycle %0d, planned for %0d", write_cycle, clear_edge - CLEAR_EDGE));
++    if (drop_accept != accept || drop_phase != phase)
++      fail($sformatf("drop taken at cycle %0d in phase %0d, planned for %0d in phase %0d",
++                     drop_accept, drop_phase, accept, phase));
++    expect_status(cleared ? 2'b00 : BUNDLE_DROPPED, BUNDLE_DROPPED,
++                  $sformatf("after a clear %0d lite_clk edges after a drop's event, phase %0d %s", shift, phase, what));
++    reg_check(REG_DROP_COUNT, drop_count, what);
++  endtask
++
++  // A drop whose tlast beat is taken offset clk cycles before the edge that
++  // samples rst_n low. BUNDLE_DROPPED and irq must follow release 1.1.
++  task automatic drop_against_core_reset(input int offset, input int phase, input string what);
++    longint accept, low_edge;
++    bit     sets, expected, mismatch;
++
++    clear_status(BUNDLE_DROPPED);
++
++    // The beat is taken nine edges on, in the phase chosen here
++    if (phase == 0) before_lite_edge(); else lite_sync();
++    accept   = cycle + 9;
++    low_edge = accept + offset;
++    sets     = RESET_DROP_SETS[phase][offset];
++    mismatch = 1'b0;
++    watch_irq();
++    fork
++      begin
++        while (cycle < low_edge - 1)
++          @(negedge clk);
++        rst_n = 1'b0;
++        cycles(RESET_CYCLES);
++        rst_n = 1'b1;
++      end
++      begin
++        while (cycle < accept - 1)
++          @(negedge clk);
++        offer_drop();
++      end
++      while (cycle < low_edge + 24) begin
++        @(negedge clk);
++        expected = sets && cycle >= accept + IRQ_EDGE[phase];
++        if (!mismatch && irq !== expected) begin
++          mismatch = 1'b1;
++          fail($sformatf("irq %b %0d cycles after a drop %0d cycles before rst_n, phase %0d %s",
++                         irq, cycle - accept, offset, phase, what));
++        end
++      end
++    join
++    irq_watch = 1'b0;
++    if (drop_accept != accept || drop_phase != phase)
++      fail($sformatf("drop taken at cycle %0d in phase %0d, planned for %0d in phase %0d",
++                     drop_accept, drop_phase, accept, phase));
++    $display("drop %0d cycles before rst_n, phase %0d %s: irq %s", offset, phase, what,
++             irq_rise < 0 ? "stayed low" : $sformatf("rose %0d cycles after the beat", irq_rise - accept));
++    expect_status(sets ? BUNDLE_DROPPED : 2'b00, BUNDLE_DROPPED,
++                  $sformatf("after a drop %0d cycles before rst_n, phase %0d %s", offset, phase, what));
++    reg_check(REG_DROP_COUNT, 32'h0, $sformatf("after rst_n %s", what));
++  endtask
++
 +  task automatic test_drop_count();
++    for (int top = 0; top < 2; top++)
++      for (int drops = 0; drops < 2; drops++)
++        for (int phase = 0; phase < 2; phase++)
++          irq_edges[top][drops][phase] = -1;
 +    start_up();
 +    reg_write(REG_IRQ_ENABLE, {30'd0, BUNDLE_DROPPED});
++
++    // Event edges, clears and rst_n against drops, count below 65535
++    for (int phase = 0; phase < 2; phase++) begin
++      drop_event(1, phase, "below 65535");
++      drop_event(2, phase, "on two drops below 65535");
++    end
++    for (int phase = 0; phase < 2; phase++)
++      for (int shift = -1; shift <= 2; shift++)
++        clear_against_drop(phase, shift, "below 65535");
++    for (int offset = 0; offset < 4; offset++)
++      for (int phase = 0; phase < 2; phase++)
++        drop_against_core_reset(offset, phase, "below 65535");
 +
 +    // First climb, its last 17 drops one at a time
 +    fill_drops(DROP_LIMIT - 17);
@@ -398,6 +682,9 @@ diff -ru a/tb/zaniah_tb.sv b/tb/zaniah_tb.sv
 +      drop_event(1, phase, "on a drop at 65535");
 +      drop_event(2, phase, "on two drops at 65535");
 +    end
++    for (int phase = 0; phase < 2; phase++)
++      for (int shift = -1; shift <= 2; shift++)
++        clear_against_drop(phase, shift, "at 65535");
 +    reads_against_drops("at 65535");
 +    report_at_top();
 +    for (int phase = 0; phase < 2; phase++)
@@ -409,6 +696,14 @@ diff -ru a/tb/zaniah_tb.sv b/tb/zaniah_tb.sv
 +    drop_event(2, 1, "on two drops from 65534");
 +    reg_check(REG_DROP_COUNT, DROP_LIMIT);
 +    core_reset_at_top(1);
++
++    // rst_n against drops at 65535, one climb each
++    for (int offset = 0; offset < 4; offset++)
++      for (int phase = 0; phase < 2; phase++) begin
++        fill_drops(DROP_LIMIT);
++        drop_against_core_reset(offset, phase, "at 65535");
++      end
++    compare_irq_edges();
 +    $display("drops made: %0d", drops_seen);
 +  endtask
 +
@@ -422,7 +717,7 @@ diff -ru a/tb/zaniah_tb.sv b/tb/zaniah_tb.sv
      random_stream = 32'h9E3779B9 ^ (seed * 32'h01000193);
      random_output = 32'h7F4A7C15 ^ (seed * 32'h00010DCD);
      random_lite   = 32'h94D049BB ^ (seed * 32'h000B5297);
-@@ -1598,6 +1785,7 @@
+@@ -1598,6 +1996,7 @@
        "review":       test_review();
        "config":       test_config();
        "resets":       test_resets();
