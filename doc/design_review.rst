@@ -180,28 +180,28 @@ ER-4  medium   The bench patch lies outside the   Written from the interface cha
 ER-5  medium   CI ran no mutants on the changed   CI runs lock, design, bench, mutants    eco-model-check and eco-bench in the
                RTL                                and coverage of the ECO configuration   landing check
                                                   on the patched copy
-ER-6  medium   A patched RTL that passes the      The bench checks the ``lite_clk`` edge  open, no bench run checks the edge of
-               recent-drop term through one more  at which ``BUNDLE_DROPPED`` and ``irq`` an event
-               ``lite_clk`` flop passes all eight rise after each drop against that of
-               bench runs. Its ``BUNDLE_DROPPED`` release 1.1 (the first edge after the
-               rises one ``lite_clk`` edge late   count's edge), in both phases, below
-               at 65,535, and below it the bit is and at 65,535, with a clear in the
-               set again one edge after each      cycle of the event
+ER-6  medium   A patched RTL that passes the      The bench checks the clk edge at which  ``+test=drop_count`` since the bench
+               recent-drop term through one more  ``irq`` rises after each drop (4 clk    patch that followed release 1.2:
+               ``lite_clk`` flop passes all eight cycles after the drop's beat in phase   the variant fails it (``irq rose 6
+               bench runs. Its ``BUNDLE_DROPPED`` 0, 3 in phase 1, as release 1.1), in    cycles after the drop's beat,
+               rises one ``lite_clk`` edge late   both phases, below and at 65,535, and   expected 4``); open for release 1.2
+               at 65,535, and below it the bit is W1C clears timed one edge before, at,   itself, whose bench lacks it
+               set again one edge after each      and one and two edges after the event
                event, which undoes a clear made
                in that cycle
-ER-7  low      A patched RTL whose recent-drop    Drops 0 to 3 ``clk`` cycles before the  open, the resets run keeps its drops
-               term is masked by ``lite_rst_n``   edge that samples ``rst_n`` low, in     at least 4 cycles from the reset edge
-               alone passes ``+test=drop_count``  both phases, below and at 65,535, each
-               and ``+test=resets``, but sets     expecting the result of release 1.1
-               ``BUNDLE_DROPPED`` for a drop in   (ER-8)
-               the cycle before ``rst_n`` is
+ER-7  low      A patched RTL whose recent-drop    Drops 0 to 3 ``clk`` cycles before the  ``+test=drop_count`` since the bench
+               term is masked by ``lite_rst_n``   edge that samples ``rst_n`` low, in     patch that followed release 1.2:
+               alone passes ``+test=drop_count``  both phases, below and at 65,535, each  the variant fails it (``irq 1 4
+               and ``+test=resets``, but sets     expecting the result of release 1.1:    cycles after a drop 2 cycles before
+               ``BUNDLE_DROPPED`` for a drop in   only a drop 3 cycles before in phase 1  rst_n``); open for release 1.2
+               the cycle before ``rst_n`` is      sets the bit                            itself
                sampled low, which release 1.1
                never does
-ER-8  low      A drop whose count edge is the     RTL kept, because the cycle behaviour   open, with the drops of ER-7
-               edge that samples ``rst_n`` low,   must stay that of release 1.1. The
+ER-8  low      A drop whose count edge is the     RTL kept, because the cycle behaviour   the drops against ``rst_n`` of ER-7,
+               edge that samples ``rst_n`` low,   must stay that of release 1.1. The      which expect release 1.1's result
                or the ``lite_clk`` edge one       specification and the interface state
-               ``clk`` cycle before it, sets no   that a drop in the last ``lite_clk``
-               bit in release 1.1 and in the      period before that edge may set no bit
+               ``clk`` cycle before it, sets no   that such a drop sets no bit
+               bit in release 1.1 and in the
                patch alike, although the count
                changes outside the reset
                (Specification, section 6.2) and

@@ -262,11 +262,19 @@ with an empty ``HOME`` in 12 minutes.
   of their own, and S11's figures above are those of both runs.
 - The first draft of the script gave new nets the names of their cells. The
   sign-off's netlist reader refused it, and the own checks did not.
-- The bench does not yet check the exact ``lite_clk`` edge of each drop
+- The bench of release 1.2 does not check the exact clock edge of each drop
   event against release 1.1, nor drops 0 to 3 cycles before ``rst_n`` is
-  sampled (review rows ER-6 and ER-7, open). Both were found by altered RTL
-  copies that pass the bench; the released RTL matched release 1.1 in the
-  review's lockstep run.
+  sampled (review rows ER-6 and ER-7). Both gaps were found by altered RTL
+  copies that pass it; the released RTL matched release 1.1 in the review's
+  lockstep run. A bench patch after the release closes them: ``irq`` must rise
+  4 clk cycles after the drop's beat in one ``lite_clk`` phase and 3 in the
+  other, below and at 65,535, W1C clears are timed around each event, and
+  drops 0 to 3 cycles before ``rst_n`` expect release 1.1's result. Both
+  altered copies fail it, and the drop run grew to 655,413 drops in 990,877
+  cycles (about 6 s). Its lock, design, bench, mutants and coverage passed on
+  the patched copy (run S14: 29 of 30 mutants, 99.8% of lines, 98.5% of
+  branches). The whole sign-off, whose gate-level runs it lengthens, was not
+  run with it.
 - The stage detects an endpoint that the ECO takes below its limit and
   stops. It has no automatic repair, and none was needed on E1.
 - ``REPORT_COUNT`` is not driven to its wrap, which takes over 25 million
