@@ -7,13 +7,18 @@ set threads      [lindex $argv 1]
 set sources      [lrange $argv 2 end]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir      $platform_dir/lib/NLDM
+set sdc          $::env(SYNTH_SDC)
+set vts          $::env(SYNTH_VT)
+set extra_dont   [expr {[info exists ::env(SYNTH_DONT_USE)] ? $::env(SYNTH_DONT_USE) : ""}]
+set goal         [expr {[info exists ::env(SYNTH_GOAL)] ? $::env(SYNTH_GOAL) : "balanced"}]
 
 # ------------------------------------------------------------------
 # Libraries
 # ------------------------------------------------------------------
-# LVT comes first, so it gives the units and the flops. SLVT is left
-# out here and is kept for repair after placement.
-foreach vt {LVT RVT} {
+# The first threshold voltage gives the units and the flops. The
+# 1.125 GHz grade maps to LVT and RVT and keeps SLVT out.
+if {[lindex $vts 0] ne "LVT"} { error "synth: the flops must come from LVT, not '$vts'" }
+foreach vt $vts {
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
   foreach group {AO_%_SS_nldm_211120 INVBUF_%_SS_nldm_220122 OA_%_SS_nldm_211120 SIMPLE_%_SS_nldm_211120} {
     read_liberty $lib_dir/asap7sc7p5t_[string map [list % $vt] $group].lib.gz
@@ -24,6 +29,7 @@ read_liberty $lib_dir/fakeram_256x128.lib
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
+if {"SLVT" in $vts} { read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef }
 read_lef $platform_dir/lef/fakeram_256x128.lef
 
 # ------------------------------------------------------------------
@@ -39,6 +45,8 @@ set_dont_use {
   DFFHQN*_ASAP7_75t_R
   SDF*  ICG*
 }
+if {"SLVT" in $vts} { set_dont_use {DFFHQN*_ASAP7_75t_SL} }
+if {$extra_dont ne ""} { set_dont_use $extra_dont }
 
 # ------------------------------------------------------------------
 # Design
@@ -74,12 +82,12 @@ set_clock_gating -cells $gate_cell -min_bits 8 -max_bits 32 $gated_registers
 
 read_rtl -top zaniah {*}$sources
 link_design zaniah
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff $sdc
 
 # ------------------------------------------------------------------
 # Build
 # ------------------------------------------------------------------
-synthesize -effort high -stages $out_dir/stages
+synthesize -effort high -goal $goal -stages $out_dir/stages
 
 report_results
 report_cell_usage > $out_dir/cells.rpt
