@@ -5,7 +5,6 @@
 
 THREADS   ?= 8
 BUILD     ?= build/zaniah
-RTL       ?= $(filter-out %_model.v,$(sort $(wildcard rtl/*.v)))
 
 # The layout scripts read the ASAP7 platform from the flow's folder.
 FLOW_HOME ?= /opt/orfs/flow
@@ -17,63 +16,119 @@ SHELL        := bash
 .SHELLFLAGS  := -eo pipefail -c
 .DELETE_ON_ERROR:
 
-STAMPS  = $(BUILD)/stamps
-LOGS    = $(BUILD)/logs
-COMMON  = flow/common.tcl flow/settings.tcl tools/tools.mk tools/hold_repair.tcl
-
 .PHONY: synth floorplan place equivalence early check-floorplan check-floorplan-selftest ci FORCE
+
+# ------------------------------------------------------------------
+# Configurations
+# ------------------------------------------------------------------
+# Each configuration has its build folder build/NAME, its RTL, its
+# functional constraints and its settings. The 1.125 GHz grade is
+# zaniah, its functional ECO zaniah_eco, and the 1.2 GHz grade
+# zaniah_1200, which lays out the ECO's patched RTL anew.
+ECO_BUILD    = build/zaniah_eco
+ECO_SRC      = $(ECO_BUILD)/src
+RELEASE_RTL  = $(filter-out %_model.v,$(sort $(wildcard rtl/*.v)))
+ECO_RTL      = $(addprefix $(ECO_SRC)/,$(RELEASE_RTL))
+
+RTL_zaniah             = $(RELEASE_RTL)
+SDC_zaniah             = constraints/func.sdc
+SYNTH_zaniah           = SYNTH_VT="LVT RVT"
+SETTINGS_zaniah        =
+
+RTL_zaniah_eco         = $(ECO_RTL)
+SDC_zaniah_eco         = constraints/func.sdc
+SYNTH_zaniah_eco       = SYNTH_VT="LVT RVT"
+SETTINGS_zaniah_eco    =
+SOURCES_zaniah_eco     = $(ECO_SRC)/design.json
+SIGNOFF_VARS_zaniah_eco = -D build=$(ECO_BUILD) -D src=$(ECO_SRC)
+
+RTL_zaniah_1200        = $(ECO_RTL)
+SDC_zaniah_1200        = constraints/func_1200.sdc
+SYNTH_zaniah_1200      = SYNTH_VT="LVT RVT" SYNTH_DONT_USE=*_ASAP7_75t_R SYNTH_GOAL=speed
+SETTINGS_zaniah_1200   = flow/settings_1200.tcl
+SOURCES_zaniah_1200    = $(ECO_SRC)/design.json
+SIGNOFF_VARS_zaniah_1200 = -D src=$(ECO_SRC)
+
+CONFIG    = $(notdir $(BUILD))
+RTL       = $(RTL_$(CONFIG))
+FUNC_SDC  = $(SDC_$(CONFIG))
+STAMPS    = $(BUILD)/stamps
+LOGS      = $(BUILD)/logs
+
+# Layout scripts shared by every stage of a configuration
+common = flow/common.tcl flow/settings.tcl tools/tools.mk tools/hold_repair.tcl $(SETTINGS_$(1))
 
 # ------------------------------------------------------------------
 # Input hashes
 # ------------------------------------------------------------------
 # A stage is redone when the content of its inputs changes. Each stamp
 # holds the hash of its inputs and of the stamp before it, and is
-# rewritten only when that hash moves.
+# rewritten only when that hash moves. SETTINGS are words that the
+# stage reads from its command line.
+# $(call stamp,CONFIG,STAMP,INPUTS,SETTINGS)
 define stamp
-$(STAMPS)/$(1).hash: FORCE $(filter %.hash,$(2))
+build/$(1)/stamps/$(2).hash: FORCE $(filter %.hash,$(3))
 	@mkdir -p $$(@D)
-	@cat $(2) | sha256sum > $$@.new
+	@{ cat $(3); echo "$(4)"; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
-
-$(eval $(call stamp,synth,tools/synth.tcl tools/tools.mk constraints/func.sdc $(RTL)))
-$(eval $(call stamp,1_floorplan,flow/floorplan.tcl $(COMMON) constraints/func.sdc $(STAMPS)/synth.hash))
-$(eval $(call stamp,2_pdn,flow/pdn.tcl $(COMMON) $(STAMPS)/1_floorplan.hash))
-$(eval $(call stamp,3_scan_swap,flow/scan_swap.tcl $(COMMON) $(STAMPS)/2_pdn.hash))
-$(eval $(call stamp,4_place,flow/place.tcl flow/regions.tcl $(COMMON) $(STAMPS)/3_scan_swap.hash))
-$(eval $(call stamp,5_clone,flow/clone.tcl $(COMMON) $(STAMPS)/4_place.hash))
-$(eval $(call stamp,6_scan_stitch,flow/scan_stitch.tcl $(COMMON) $(STAMPS)/5_clone.hash))
-$(eval $(call stamp,7_placed,flow/detail_place.tcl $(COMMON) $(STAMPS)/6_scan_stitch.hash))
 
 # ------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------
-synth: $(BUILD)/synth/zaniah.v
+# $(call synthesis_rules,CONFIG)
+define synthesis_rules
+$(call stamp,$(1),synth,tools/synth.tcl tools/tools.mk $(SDC_$(1)) $(RTL_$(1)),$(SYNTH_$(1)))
+build/$(1)/stamps/synth.hash: $(SOURCES_$(1))
 
-$(BUILD)/synth/zaniah.v: $(STAMPS)/synth.hash
-	@test -n "$(RTL)" || (echo "synth: no RTL in rtl/"; exit 1)
-	@mkdir -p $(@D) $(LOGS)
-	$(SYNTHESIS) > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)
-	@if $(SYNTHESIS_WARNINGS) $(LOGS)/synth.log; then echo "synth: constraints not applied"; rm -f $@; exit 1; fi
+build/$(1)/synth/zaniah.v: build/$(1)/stamps/synth.hash
+	@test -n "$(RTL_$(1))" || (echo "synth: no RTL for $(1)"; exit 1)
+	@mkdir -p $$(@D) build/$(1)/logs
+	$(call SYNTHESIS_IN,build/$(1),$(RTL_$(1)),$(SDC_$(1)),$(SYNTH_$(1))) > build/$(1)/logs/synth.log 2>&1 \
+	  || (tail -20 build/$(1)/logs/synth.log; exit 1)
+	@if $(SYNTHESIS_WARNINGS) build/$(1)/logs/synth.log; then echo "synth: constraints not applied"; rm -f $$@; exit 1; fi
+endef
+
+$(foreach config,zaniah zaniah_eco zaniah_1200,$(eval $(call synthesis_rules,$(config))))
+
+synth: $(BUILD)/synth/zaniah.v
 
 # ------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------
-# Stage, its script and the result it starts from
+# $(call stage,CONFIG,STAGE,SCRIPT,START): a stage, its script and the
+# result it starts from
 define stage
-$(BUILD)/$(1).odb: $(STAMPS)/$(1).hash $(3)
-	@mkdir -p $(LOGS)
-	$(LAYOUT) flow/$(2).tcl > $(LOGS)/$(1).log 2>&1 || (tail -20 $(LOGS)/$(1).log; exit 1)
-	@if $(LAYOUT_WARNINGS) $(LOGS)/$(1).log; then echo "$(1): constraints or objects not found"; rm -f $$@; exit 1; fi
+build/$(1)/$(2).odb: build/$(1)/stamps/$(2).hash $(4)
+	@mkdir -p build/$(1)/logs
+	$(call LAYOUT_IN,build/$(1),$(SETTINGS_$(1))) flow/$(3).tcl > build/$(1)/logs/$(2).log 2>&1 \
+	  || (tail -20 build/$(1)/logs/$(2).log; exit 1)
+	@if $(LAYOUT_WARNINGS) build/$(1)/logs/$(2).log; then echo "$(2): constraints or objects not found"; rm -f $$@; exit 1; fi
 endef
 
-$(eval $(call stage,1_floorplan,floorplan,$(BUILD)/synth/zaniah.v))
-$(eval $(call stage,2_pdn,pdn,$(BUILD)/1_floorplan.odb))
-$(eval $(call stage,3_scan_swap,scan_swap,$(BUILD)/2_pdn.odb))
-$(eval $(call stage,4_place,place,$(BUILD)/3_scan_swap.odb))
-$(eval $(call stage,5_clone,clone,$(BUILD)/4_place.odb))
-$(eval $(call stage,6_scan_stitch,scan_stitch,$(BUILD)/5_clone.odb))
-$(eval $(call stage,7_placed,detail_place,$(BUILD)/6_scan_stitch.odb))
+# $(call placement_rules,CONFIG)
+define placement_rules
+$(call stamp,$(1),1_floorplan,flow/floorplan.tcl $(call common,$(1)) $(SDC_$(1)) $(PINS_$(1)) build/$(1)/stamps/synth.hash)
+$(call stamp,$(1),2_pdn,flow/pdn.tcl $(call common,$(1)) build/$(1)/stamps/1_floorplan.hash)
+$(call stamp,$(1),3_scan_swap,flow/scan_swap.tcl $(call common,$(1)) build/$(1)/stamps/2_pdn.hash)
+$(call stamp,$(1),4_place,flow/place.tcl flow/regions.tcl $(call common,$(1)) build/$(1)/stamps/3_scan_swap.hash)
+$(call stamp,$(1),5_clone,flow/clone.tcl $(call common,$(1)) build/$(1)/stamps/4_place.hash)
+$(call stamp,$(1),6_scan_stitch,flow/scan_stitch.tcl $(call common,$(1)) build/$(1)/stamps/5_clone.hash)
+$(call stamp,$(1),7_placed,flow/detail_place.tcl $(call common,$(1)) build/$(1)/stamps/6_scan_stitch.hash)
+
+$(call stage,$(1),1_floorplan,floorplan,build/$(1)/synth/zaniah.v)
+$(call stage,$(1),2_pdn,pdn,build/$(1)/1_floorplan.odb)
+$(call stage,$(1),3_scan_swap,scan_swap,build/$(1)/2_pdn.odb)
+$(call stage,$(1),4_place,place,build/$(1)/3_scan_swap.odb)
+$(call stage,$(1),5_clone,clone,build/$(1)/4_place.odb)
+$(call stage,$(1),6_scan_stitch,scan_stitch,build/$(1)/5_clone.odb)
+$(call stage,$(1),7_placed,detail_place,build/$(1)/6_scan_stitch.odb)
+endef
+
+# The 1.2 GHz grade takes every signal pin from the table of layout E1.
+PINS_zaniah_1200 = flow/pins_e1.tsv
+
+$(foreach config,zaniah zaniah_1200,$(eval $(call placement_rules,$(config))))
 
 floorplan: $(BUILD)/2_pdn.odb
 
@@ -124,7 +179,8 @@ bench-runs:
 # ------------------------------------------------------------------
 # Landing check
 # ------------------------------------------------------------------
-ci: model-check bench-runs place equivalence early check-floorplan check-floorplan-selftest eco-model-check eco-bench
+ci: model-check bench-runs place equivalence early check-floorplan check-floorplan-selftest eco-model-check eco-bench \
+    grade-ci pin-shapes-selftest
 
 # ------------------------------------------------------------------
 # Clock tree, routing and hand-off
@@ -135,6 +191,11 @@ include flow/backend.mk
 # Functional ECO of release 1.2
 # ------------------------------------------------------------------
 include eco/eco.mk
+
+# ------------------------------------------------------------------
+# The 1.2 GHz grade
+# ------------------------------------------------------------------
+include flow/grade.mk
 
 # ------------------------------------------------------------------
 # Project checks
@@ -150,11 +211,13 @@ include scripts/checks.mk
 feed-points: $(BUILD)/final.odb
 	DB=$(BUILD)/final.odb POWER_TOML=signoff/zaniah.power.toml $(LAYOUT) scripts/feed_points.tcl
 
-# Release 1.1 first, then the ECO of release 1.2 on its layout
+# Release 1.1 first, then the ECO of release 1.2 on its layout, then
+# the 1.2 GHz grade
 signoff: views feed-points
 	$(SIGNOFF)
 	$(MAKE) checks checks-selftest
 	$(MAKE) eco-signoff
+	$(MAKE) grade-signoff pin-shapes-selftest
 
 # ------------------------------------------------------------------
 # Pictures

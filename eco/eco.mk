@@ -3,8 +3,6 @@
 # Functional ECO of release 1.2 on the routed layout
 # ------------------------------------------------------------------
 
-ECO_BUILD   ?= build/zaniah_eco
-ECO_SRC     ?= $(ECO_BUILD)/src
 ECO_PATCHES ?= eco/rtl.patch eco/model.patch eco/cases.patch eco/bench.patch
 ECO_SIGNOFF  = signoff run signoff/zaniah_eco.toml -D build=$(ECO_BUILD) -D src=$(ECO_SRC)
 
@@ -16,7 +14,7 @@ ECO_SIGNOFF  = signoff run signoff/zaniah_eco.toml -D build=$(ECO_BUILD) -D src=
 # The release's RTL, model, cases and bench are copied under the build
 # folder and patched there, so the committed files stay those of
 # release 1.1. The copy is made again when any input's content moves.
-ECO_COPIED    = $(RTL) $(sort $(wildcard tb/* model/*.py tests/cases/*)) design.json
+ECO_COPIED    = $(RELEASE_RTL) $(sort $(wildcard tb/* model/*.py tests/cases/*)) design.json
 ECO_SRC_HASH  = $(ECO_SRC).hash
 
 $(ECO_SRC_HASH): FORCE
@@ -42,12 +40,9 @@ eco-src: $(ECO_SRC)/design.json
 # ------------------------------------------------------------------
 # The unchanged synthesis script and settings; the netlist is the
 # reference of the ECO's equivalence check.
-ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
-
 .PHONY: eco-synth
 
-eco-synth: $(ECO_SRC)/design.json
-	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)"
+eco-synth: $(ECO_BUILD)/synth/zaniah.v
 
 # ------------------------------------------------------------------
 # ECO on the routed layout
@@ -59,25 +54,16 @@ ECO_LOGS  = $(ECO_BUILD)/logs
 
 .PHONY: eco eco-views eco-checks eco-signoff
 
-$(ECO_STAMP): FORCE $(STAMPS)/final.hash
+$(ECO_STAMP): FORCE build/zaniah/stamps/final.hash
 	@mkdir -p $(@D)
-	@cat flow/functional_eco.tcl $(COMMON) constraints/func.sdc $(STAMPS)/final.hash | sha256sum > $@.new
+	@cat flow/functional_eco.tcl $(call common,zaniah) constraints/func.sdc build/zaniah/stamps/final.hash | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(ECO_BUILD)/final.odb: $(ECO_STAMP) $(BUILD)/final.odb
+$(ECO_BUILD)/final.odb: $(ECO_STAMP) build/zaniah/final.odb
 	@mkdir -p $(ECO_LOGS)
-	ECO_DIR=$(ECO_BUILD) $(LAYOUT) flow/functional_eco.tcl > $(ECO_LOGS)/eco.log 2>&1 \
+	ECO_DIR=$(ECO_BUILD) $(call LAYOUT_IN,build/zaniah,) flow/functional_eco.tcl > $(ECO_LOGS)/eco.log 2>&1 \
 	  || (tail -20 $(ECO_LOGS)/eco.log; rm -f $@; exit 1)
 	@if $(LAYOUT_WARNINGS) $(ECO_LOGS)/eco.log; then echo "eco: constraints or objects not found"; rm -f $@; exit 1; fi
-
-ifndef ECO_LAYOUT
-$(ECO_BUILD)/final.def $(ECO_BUILD)/final.v: $(ECO_BUILD)/final.odb ;
-endif
-
-$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def $(GDS_TECH)
-	@mkdir -p $(ECO_LOGS)
-	$(GDS_MERGE) -rd in_def=$< -rd out_file=$@ > $(ECO_LOGS)/final_gds.log 2>&1 || (tail -20 $(ECO_LOGS)/final_gds.log; exit 1)
-	@if grep -Hi "warning\|error" $(ECO_LOGS)/final_gds.log | grep -v "GDS_ALLOW_EMPTY\|DEF UNITS\|purpose 'BLK'"; then rm -f $@; exit 1; fi
 
 eco: eco-synth $(ECO_BUILD)/final.gds
 	@cat $(ECO_BUILD)/reports/eco_droute_wns.rpt
@@ -85,7 +71,7 @@ eco: eco-synth $(ECO_BUILD)/final.gds
 # ------------------------------------------------------------------
 # Views, checks and sign-off of the ECO
 # ------------------------------------------------------------------
-ECO_MAKE   = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) ECO_LAYOUT=1
+ECO_MAKE   = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD)
 ECO_CHAINS = $(ECO_BUILD)/checks/scan/chains.svh
 
 .PHONY: eco-chains eco-chains-selftest
@@ -95,15 +81,15 @@ eco-views: eco
 
 # The start's chain table comes from its own scan-shift check.
 eco-chains:
-	@test -f $(CHECKS)/scan/chains.svh || $(MAKE) --no-print-directory check-scan-shift
+	@test -f build/zaniah/checks/scan/chains.svh || $(MAKE) --no-print-directory BUILD=build/zaniah check-scan-shift
 	@test -f $(ECO_CHAINS) || $(ECO_MAKE) check-scan-shift
-	python3 scripts/compare_chains.py $(CHECKS)/scan/chains.svh $(ECO_CHAINS)
+	python3 scripts/compare_chains.py build/zaniah/checks/scan/chains.svh $(ECO_CHAINS)
 
 # The second chain is made to lose its inversion, which must be refused.
 eco-chains-selftest: eco-chains
 	sed -E "/CHAIN_INVERT/s/'\{([01]), ([01])/'{\1, X\2/; /CHAIN_INVERT/s/X0/1/; /CHAIN_INVERT/s/X1/0/" \
 	  $(ECO_CHAINS) > $(ECO_BUILD)/checks/flipped_chains.svh
-	$(call expect_failure,eco-chains-selftest,python3 scripts/compare_chains.py $(CHECKS)/scan/chains.svh $(ECO_BUILD)/checks/flipped_chains.svh,chain 1 does not invert)
+	$(call expect_failure,eco-chains-selftest,python3 scripts/compare_chains.py build/zaniah/checks/scan/chains.svh $(ECO_BUILD)/checks/flipped_chains.svh,chain 1 does not invert)
 
 # Slack of the paths through each added cell, on the sign-off's
 # parasitics of the ECO layout

@@ -7,38 +7,37 @@
 
 PLATFORM  = $(FLOW_HOME)/platforms/asap7
 VIEWS     = $(BUILD)/views
+VIEW_WORK = $(VIEWS)/work
 CORNERS   = SS FF
 
 # ------------------------------------------------------------------
-# Input hashes
+# Clock tree and routing
 # ------------------------------------------------------------------
-$(eval $(call stamp,8_cts,flow/cts.tcl flow/scan_order.tcl $(COMMON) constraints/func.sdc $(STAMPS)/7_placed.hash))
-$(eval $(call stamp,10_droute,flow/route.tcl $(COMMON) $(STAMPS)/8_cts.hash))
-$(eval $(call stamp,10_vt,flow/vt_swap.tcl $(COMMON) constraints/func.sdc $(STAMPS)/10_droute.hash))
-$(eval $(call stamp,final,flow/finish.tcl $(COMMON) constraints/func.sdc $(STAMPS)/10_vt.hash))
-$(eval $(call stamp,eco,flow/eco.tcl $(COMMON) $(STAMPS)/final.hash))
+# $(call routing_rules,CONFIG)
+define routing_rules
+$(call stamp,$(1),8_cts,flow/cts.tcl flow/scan_order.tcl $(call common,$(1)) $(SDC_$(1)) build/$(1)/stamps/7_placed.hash)
+$(call stamp,$(1),10_droute,flow/route.tcl $(call common,$(1)) build/$(1)/stamps/8_cts.hash)
+$(call stamp,$(1),10_vt,flow/vt_swap.tcl $(call common,$(1)) $(SDC_$(1)) build/$(1)/stamps/10_droute.hash)
+$(call stamp,$(1),final,flow/finish.tcl $(call common,$(1)) $(SDC_$(1)) build/$(1)/stamps/10_vt.hash)
+$(call stamp,$(1),eco,flow/eco.tcl $(call common,$(1)) build/$(1)/stamps/final.hash)
 
-# ------------------------------------------------------------------
-# Layout
-# ------------------------------------------------------------------
-$(eval $(call stage,8_cts,cts,$(BUILD)/7_placed.odb))
-$(eval $(call stage,10_droute,route,$(BUILD)/8_cts.odb))
-# The ECO's folder holds a final layout that the ECO made, so its views
-# and checks are run there without the stages that lead to it.
-ifndef ECO_LAYOUT
-$(eval $(call stage,final,finish,$(BUILD)/10_droute.odb $(BUILD)/10_vt_swap.tsv))
-endif
+$(call stage,$(1),8_cts,cts,build/$(1)/7_placed.odb)
+$(call stage,$(1),10_droute,route,build/$(1)/8_cts.odb)
+$(call stage,$(1),final,finish,build/$(1)/10_droute.odb build/$(1)/10_vt_swap.tsv)
+$(call stage,$(1),eco,eco,build/$(1)/final.odb)
 
 # The swap list is the stage's result, since its session holds the
 # extracted wires and the routed layout is kept as it is.
-$(BUILD)/10_vt_swap.tsv: $(STAMPS)/10_vt.hash $(BUILD)/10_droute.odb
-	@mkdir -p $(LOGS)
-	$(LAYOUT) flow/vt_swap.tcl > $(LOGS)/10_vt.log 2>&1 || (tail -20 $(LOGS)/10_vt.log; exit 1)
-	@if $(LAYOUT_WARNINGS) $(LOGS)/10_vt.log; then echo "10_vt: constraints or objects not found"; rm -f $@; exit 1; fi
-$(eval $(call stage,eco,eco,$(BUILD)/final.odb))
+build/$(1)/10_vt_swap.tsv: build/$(1)/stamps/10_vt.hash build/$(1)/10_droute.odb
+	@mkdir -p build/$(1)/logs
+	$(call LAYOUT_IN,build/$(1),$(SETTINGS_$(1))) flow/vt_swap.tcl > build/$(1)/logs/10_vt.log 2>&1 \
+	  || (tail -20 build/$(1)/logs/10_vt.log; exit 1)
+	@if $(LAYOUT_WARNINGS) build/$(1)/logs/10_vt.log; then echo "10_vt: constraints or objects not found"; rm -f $$@; exit 1; fi
 
-$(BUILD)/final.def: $(BUILD)/final.odb ;
-$(BUILD)/eco.def:   $(BUILD)/eco.odb ;
+build/$(1)/eco.def: build/$(1)/eco.odb ;
+endef
+
+$(foreach config,zaniah zaniah_1200,$(eval $(call routing_rules,$(config))))
 
 cts: $(BUILD)/8_cts.odb
 	@cat $(BUILD)/reports/8_cts_wns.rpt
@@ -55,96 +54,118 @@ timing-eco: $(BUILD)/eco.odb $(BUILD)/eco.gds
 # Hand-off views
 # ------------------------------------------------------------------
 VIEW_MODES  = func shift
-VIEW_WORK   = $(VIEWS)/work
-VIEW_INPUTS = $(BUILD)/final.odb flow/views.tcl $(COMMON)
 VIEW_FILES  = zaniah.gds zaniah.v zaniah.lef zaniah.spef \
               $(foreach corner,$(CORNERS),zaniah_$(corner).lib) \
               $(foreach mode,$(VIEW_MODES),zaniah_$(mode).sdc $(mode).sdc)
 
-# $(call view_session,LOG,SETTINGS,TARGETS): one session of the views script
+# $(call view_session,CONFIG,LOG,SETTINGS,TARGETS): one session of the
+# views script
 define view_session
-	@mkdir -p $(LOGS) $(VIEW_WORK)
-	$(2) $(LAYOUT) flow/views.tcl > $(LOGS)/views_$(1).log 2>&1 || (tail -20 $(LOGS)/views_$(1).log; exit 1)
-	@if $(LAYOUT_WARNINGS) $(LOGS)/views_$(1).log; then echo "views: constraints or objects not found"; rm -f $(3); exit 1; fi
+	@mkdir -p build/$(1)/logs build/$(1)/views/work
+	$(3) $(call LAYOUT_IN,build/$(1),$(SETTINGS_$(1))) flow/views.tcl > build/$(1)/logs/views_$(2).log 2>&1 \
+	  || (tail -20 build/$(1)/logs/views_$(2).log; exit 1)
+	@if $(LAYOUT_WARNINGS) build/$(1)/logs/views_$(2).log; then echo "views: constraints or objects not found"; rm -f $(4); exit 1; fi
 endef
-
-$(BUILD)/final.v: $(BUILD)/final.odb ;
-
-$(VIEWS)/zaniah.lef $(VIEWS)/zaniah.spef &: $(VIEW_INPUTS)
-	$(call view_session,abstract,,$(VIEWS)/zaniah.lef $(VIEWS)/zaniah.spef)
-
-$(VIEW_WORK)/func_no_driver.sdc: constraints/func.sdc
-	@mkdir -p $(@D)
-	sed '/^\s*set_driving_cell\s/d' $< > $@
-
-# One session for each corner, so no corner lends another its delays.
-$(VIEWS)/zaniah_%.lib: $(VIEW_INPUTS) $(VIEWS)/zaniah.spef $(VIEW_WORK)/func_no_driver.sdc
-	$(call view_session,$*,VIEW_CORNER=$*,$@)
-
-$(VIEWS)/zaniah_%.sdc: $(VIEW_INPUTS) $(VIEWS)/zaniah.spef constraints/%.sdc
-	$(call view_session,sdc_$*,VIEW_MODE=$*,$@)
-
-$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(mode).sdc): $(VIEWS)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS)/zaniah.gds: $(BUILD)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS)/zaniah.v: $(BUILD)/final.v
-	@mkdir -p $(@D)
-	cp $< $@
 
 # Each model is timed in a parent of its own and compared with the
 # block at its corner: budgets first, then the model, then the block.
-COMPARE = CORNER=$* VIEWS=$(VIEWS) DB=$(BUILD)/final.odb SPEF=$(VIEWS)/zaniah.spef \
-          SDC=$(VIEW_WORK)/func_no_driver.sdc MODEL=$(VIEWS)/zaniah_$*.lib NETLIST=$(BUILD)/final.v
-
 # The report, compare_CORNER.rpt beside the views, stays when the
 # comparison fails; the marker in the work folder does not.
-$(VIEW_WORK)/compare_%.passed: $(VIEWS)/zaniah_%.lib $(VIEWS)/zaniah.spef $(VIEW_WORK)/func_no_driver.sdc \
-                               $(BUILD)/final.odb $(BUILD)/final.v scripts/compare_views.tcl
-	@mkdir -p $(LOGS)
+# $(call view_rules,CONFIG)
+define view_rules
+build/$(1)/final.def build/$(1)/final.v: build/$(1)/final.odb ;
+
+build/$(1)/views/zaniah.lef build/$(1)/views/zaniah.spef &: build/$(1)/final.odb flow/views.tcl $(call common,$(1))
+	$(call view_session,$(1),abstract,,build/$(1)/views/zaniah.lef build/$(1)/views/zaniah.spef)
+
+build/$(1)/views/work/func_no_driver.sdc: $(SDC_$(1))
+	@mkdir -p $$(@D)
+	sed '/^\s*set_driving_cell\s/d' $$< > $$@
+
+# One session for each corner, so no corner lends another its delays.
+build/$(1)/views/zaniah_%.lib: build/$(1)/final.odb flow/views.tcl $(call common,$(1)) \
+                               build/$(1)/views/zaniah.spef build/$(1)/views/work/func_no_driver.sdc
+	$(call view_session,$(1),$$*,VIEW_CORNER=$$*,$$@)
+
+build/$(1)/views/zaniah_func.sdc: build/$(1)/final.odb flow/views.tcl $(call common,$(1)) \
+                                  build/$(1)/views/zaniah.spef $(SDC_$(1))
+	$(call view_session,$(1),sdc_func,VIEW_MODE=func,$$@)
+
+build/$(1)/views/zaniah_shift.sdc: build/$(1)/final.odb flow/views.tcl $(call common,$(1)) \
+                                   build/$(1)/views/zaniah.spef constraints/shift.sdc
+	$(call view_session,$(1),sdc_shift,VIEW_MODE=shift,$$@)
+
+build/$(1)/views/func.sdc: $(SDC_$(1))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+build/$(1)/views/shift.sdc: constraints/shift.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+build/$(1)/views/zaniah.gds: build/$(1)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+build/$(1)/views/zaniah.v: build/$(1)/final.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+build/$(1)/views/work/compare_%.passed: build/$(1)/views/zaniah_%.lib build/$(1)/views/zaniah.spef \
+                                        build/$(1)/views/work/func_no_driver.sdc build/$(1)/final.odb \
+                                        build/$(1)/final.v scripts/compare_views.tcl
+	@mkdir -p build/$(1)/logs
 	@for step in budgets model block; do \
-	  echo "compare_views.tcl $* $$step"; \
-	  STEP=$$step $(COMPARE) $(LAYOUT) scripts/compare_views.tcl > $(LOGS)/compare_$*_$$step.log 2>&1 \
-	    || { grep -E '^(FIGURE|FAIL)' $(LOGS)/compare_$*_$$step.log || tail -20 $(LOGS)/compare_$*_$$step.log; exit 1; }; \
-	  if $(LAYOUT_WARNINGS) $(LOGS)/compare_$*_$$step.log; then echo "compare: constraints or objects not found"; exit 1; fi; \
+	  echo "compare_views.tcl $$* $$$$step"; \
+	  STEP=$$$$step CORNER=$$* VIEWS=build/$(1)/views DB=build/$(1)/final.odb SPEF=build/$(1)/views/zaniah.spef \
+	    SDC=build/$(1)/views/work/func_no_driver.sdc MODEL=build/$(1)/views/zaniah_$$*.lib NETLIST=build/$(1)/final.v \
+	    $(call LAYOUT_IN,build/$(1),$(SETTINGS_$(1))) scripts/compare_views.tcl > build/$(1)/logs/compare_$$*_$$$$step.log 2>&1 \
+	    || { grep -E '^(FIGURE|FAIL)' build/$(1)/logs/compare_$$*_$$$$step.log || tail -20 build/$(1)/logs/compare_$$*_$$$$step.log; exit 1; }; \
+	  if $(LAYOUT_WARNINGS) build/$(1)/logs/compare_$$*_$$$$step.log; then echo "compare: constraints or objects not found"; exit 1; fi; \
 	done
-	@grep -E '^(FIGURE|PASS)' $(LOGS)/compare_$*_block.log
-	@touch $@
+	@grep -E '^(FIGURE|PASS)' build/$(1)/logs/compare_$$*_block.log
+	@touch $$@
+
+# The LEF paths of the technology file are made absolute, because
+# KLayout counts them from the folder of the DEF and otherwise streams
+# the layout without its vias.
+build/$(1)/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt
+	@mkdir -p $$(@D)
+	sed -e 's|<lef-files>[^<]*</lef-files>|$(foreach lef,$(call gds_lefs,$(1)),<lef-files>$(lef)</lef-files>)|' $$< > $$@
+
+build/$(1)/%.gds: build/$(1)/%.def build/$(1)/klayout.lyt
+	@mkdir -p build/$(1)/logs
+	$(GDS_MERGE) -rd in_files="$(strip $(call gds_cells,$(1)))" -rd tech_file=build/$(1)/klayout.lyt \
+	  -rd in_def=$$< -rd out_file=$$@ > build/$(1)/logs/$$*_gds.log 2>&1 \
+	  || (tail -20 build/$(1)/logs/$$*_gds.log; exit 1)
+	@if grep -Hi "warning\|error" build/$(1)/logs/$$*_gds.log | grep -v "GDS_ALLOW_EMPTY\|DEF UNITS\|purpose 'BLK'"; then rm -f $$@; exit 1; fi
+endef
 
 views: $(addprefix $(VIEWS)/,$(VIEW_FILES)) $(foreach corner,$(CORNERS),$(VIEW_WORK)/compare_$(corner).passed) check-views
 
 # ------------------------------------------------------------------
 # GDS
 # ------------------------------------------------------------------
-# The LEF paths of the technology file are made absolute, because
-# KLayout counts them from the folder of the DEF and otherwise streams
-# the layout without its vias. The SRAM has no layout of its own and
-# stays an empty cell. The keep-out's routing blockages have no layer
-# in the map and are not streamed.
-GDS_CELLS = $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
-            $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds
-GDS_LEFS  = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+# The SRAM has no layout of its own and stays an empty cell. The
+# keep-out's routing blockages have no layer in the map and are not
+# streamed. A configuration with SLVT_CONFIG set also streams the SLVT
+# cells.
+SLVT_zaniah_1200 = 1
+
+gds_cells = $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
+            $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds \
+            $(if $(SLVT_$(1)),$(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds)
+gds_lefs  = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
             $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
             $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+            $(if $(SLVT_$(1)),$(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef) \
             $(PLATFORM)/lef/fakeram_256x128.lef
-GDS_TECH  = $(BUILD)/klayout.lyt
+
+GDS_LEFS  = $(strip $(call gds_lefs,$(CONFIG)))
 GDS_MERGE = GDS_ALLOW_EMPTY=fakeram_256x128 klayout -zz \
             -rd design_name=zaniah \
-            -rd in_files="$(GDS_CELLS)" \
             -rd seal_file= \
-            -rd tech_file=$(GDS_TECH) \
             -rd layer_map= \
             -r $(FLOW_HOME)/util/def2stream.py
 
-$(GDS_TECH): $(PLATFORM)/KLayout/asap7.lyt
-	@mkdir -p $(@D)
-	sed -e 's|<lef-files>[^<]*</lef-files>|$(foreach lef,$(GDS_LEFS),<lef-files>$(lef)</lef-files>)|' $< > $@
-
-$(BUILD)/%.gds: $(BUILD)/%.def $(GDS_TECH)
-	@mkdir -p $(LOGS)
-	$(GDS_MERGE) -rd in_def=$< -rd out_file=$@ > $(LOGS)/$*_gds.log 2>&1 || (tail -20 $(LOGS)/$*_gds.log; exit 1)
-	@if grep -Hi "warning\|error" $(LOGS)/$*_gds.log | grep -v "GDS_ALLOW_EMPTY\|DEF UNITS\|purpose 'BLK'"; then rm -f $@; exit 1; fi
+$(foreach config,zaniah zaniah_eco zaniah_1200,$(eval $(call view_rules,$(config))))

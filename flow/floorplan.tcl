@@ -158,27 +158,54 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # ------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------
-# Streams keep below the SRAM columns, so their wires do not wind
-# round a macro.
-set stream_top [expr {$macro_y - 2.0}]
-set west       {}
-set east       {}
-set south      {}
-foreach port [$block getBTerms] {
-  set name [$port getName]
-  if {[string match $pins_west $name]} {
-    lappend west $name
-  } elseif {[string match $pins_east $name]} {
-    lappend east $name
-  } else {
-    lappend south $name
+# A grade that takes the slot of another copies that layout's pins
+# from its table, since the pin placer would place them anew from the
+# netlist.
+if {[info exists pin_table]} {
+  set tech     [ord::get_db_tech]
+  set channel  [open $pin_table]
+  set placed   0
+  foreach line [split [read $channel] \n] {
+    if {$line eq "" || [string match #* $line]} continue
+    lassign [split $line \t] name direction layer x1 y1 x2 y2
+    set port [$block findBTerm $name]
+    if {$port eq "NULL"} { error "floorplan: pin table names no port '$name'" }
+    if {[$port getIoType] ne $direction} { error "floorplan: port $name is [$port getIoType], the table says $direction" }
+    foreach pin [$port getBPins] { odb::dbBPin_destroy $pin }
+    set pin [odb::dbBPin_create $port]
+    odb::dbBox_create $pin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+    $pin setPlacementStatus PLACED
+    incr placed
   }
-}
+  close $channel
+  foreach port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} continue
+    if {![llength [$port getBPins]]} { error "floorplan: port [$port getName] is not in $pin_table" }
+  }
+  puts "floorplan: $placed pins from $pin_table"
+} else {
+  # Streams keep below the SRAM columns, so their wires do not wind
+  # round a macro.
+  set stream_top [expr {$macro_y - 2.0}]
+  set west       {}
+  set east       {}
+  set south      {}
+  foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {[string match $pins_west $name]} {
+      lappend west $name
+    } elseif {[string match $pins_east $name]} {
+      lappend east $name
+    } else {
+      lappend south $name
+    }
+  }
 
-set_io_pin_constraint -pin_names $west  -region left:0-$stream_top
-set_io_pin_constraint -pin_names $east  -region right:0-$stream_top
-set_io_pin_constraint -pin_names $south -region bottom:*
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -corner_avoidance 2
+  set_io_pin_constraint -pin_names $west  -region left:0-$stream_top
+  set_io_pin_constraint -pin_names $east  -region right:0-$stream_top
+  set_io_pin_constraint -pin_names $south -region bottom:*
+  place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -corner_avoidance 2
+}
 
 # ------------------------------------------------------------------
 # Routing layers

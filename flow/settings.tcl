@@ -133,3 +133,11 @@ set fence_registers  {u_lane.u_corr.sum_q* u_lane.u_corr.block_q* u_lane.u_corr.
 set fence_boxes      {0 {{-18.0 -24.0 24.0 -9.5} {9.5 -9.5 24.0 0.0} {-18.0 -9.5 -9.5 0.0}}
                       1 {{-18.0 9.5 24.0 24.0} {9.5 0.0 24.0 9.5} {-18.0 0.0 -9.5 9.5}}}
 set channel_boxes    {{-18.0 -28.5 28.5 -24.0} {24.0 -24.0 28.5 24.0} {-18.0 24.0 28.5 28.5}}
+
+# ------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------
+# A grade other than the 1.125 GHz one sets its own values over these.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}

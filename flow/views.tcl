@@ -51,7 +51,7 @@ if {$mode ne ""} {
   read_db $build_dir/final.odb
   source $platform_dir/setRC.tcl
   read_spef $spef
-  read_sdc constraints/$mode.sdc
+  read_sdc [expr {$mode eq "func" ? $func_sdc : "constraints/$mode.sdc"}]
   write_sdc -map_hpins $views/zaniah_$mode.sdc
   exit
 }

@@ -28,7 +28,7 @@ proc environment {name} {
 # ------------------------------------------------------------------
 set mode   [environment MODE]
 set corner [environment CORNER]
-set sdc    constraints/$mode.sdc
+set sdc    [expr {$mode eq "func" ? $func_sdc : "constraints/$mode.sdc"}]
 if {![file isfile $sdc]} {
   fail_check "no constraints for mode '$mode'"
 }

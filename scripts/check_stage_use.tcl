@@ -14,8 +14,7 @@ set stages {
   F2     {lanes*.u_lane.u_cancel.u_filter.result_q* lanes*.u_lane.u_cancel.u_filter.pending.first_q*}
   B      {lanes*.u_lane.u_cancel.residual_q*}
 }
-set period_ps 888.889
-set limit_ps  533
+set limit_share 0.6
 
 source flow/settings.tcl
 set_thread_count $threads
@@ -74,6 +73,9 @@ if {$routed || $spef ne ""} {
   set ::clock_tree_built 1
 }
 read_sdc $func_sdc
+set period_ps [get_property [get_clocks clk] period]
+set limit_ps  [expr {int($limit_share * $period_ps)}]
+puts [format "stage-use: clk period %.3f ps, limit %d ps" $period_ps $limit_ps]
 source $platform_dir/setRC.tcl
 
 if {$spef ne ""} {

@@ -23,17 +23,17 @@ RUN_CHECK       = DB=$(DB) SPEF=$(SPEF) SYNTH_NETLIST=$(SYNTH_NETLIST) $(LAYOUT)
 
 .PHONY: checks checks-selftest \
         check-stage-use check-fanout check-vt check-utilization check-clocks \
-        check-hotspot check-scan-shift check-xprop \
+        check-hotspot check-scan-shift check-xprop check-chain-balance \
         check-stage-use-selftest check-fanout-selftest check-vt-selftest \
         check-utilization-selftest check-clocks-selftest check-hotspot-selftest \
-        check-scan-shift-selftest check-xprop-selftest pin-table-selftest
+        check-scan-shift-selftest check-xprop-selftest pin-table-selftest check-chain-balance-selftest
 
 checks: check-stage-use check-fanout check-vt check-utilization check-clocks \
-        check-hotspot check-scan-shift check-xprop
+        check-hotspot check-scan-shift check-xprop check-chain-balance
 
 checks-selftest: check-stage-use-selftest check-fanout-selftest check-vt-selftest \
         check-utilization-selftest check-clocks-selftest check-hotspot-selftest \
-        check-scan-shift-selftest check-xprop-selftest pin-table-selftest
+        check-scan-shift-selftest check-xprop-selftest pin-table-selftest check-chain-balance-selftest
 
 # ------------------------------------------------------------------
 # Layout checks
@@ -125,6 +125,10 @@ check-scan-shift: $(CHECKS)/cells.v
 	python3 scripts/check_scan_shift.py $(SCAN_NETLIST) $(CHECKS)/scan/chains.svh
 	$(call simulate,scan-shift,$(SCAN_NETLIST),$(CHECKS)/scan,tb/scan_shift_tb.sv,scan_shift_tb)
 
+# Runs on the table that the scan-shift check writes.
+check-chain-balance:
+	python3 scripts/check_chain_balance.py $(CHECKS)/scan/chains.svh
+
 check-xprop: $(CHECKS)/cells.v
 	@mkdir -p $(CHECKS)/xprop
 	$(call simulate,xprop,$(NETLIST),$(CHECKS)/xprop,tb/xprop_tb.sv,xprop_tb)
@@ -195,6 +199,11 @@ check-scan-shift-selftest: $(CHECKS)/cells.v
 	printf '%s\n' +incdir+$(CHECKS)/scan_broken $(CHECKS)/cells.v sim/ICGx1_ASAP7_75t_L.v sim/ICGx1_ASAP7_75t_R.v sim/fakeram_256x128.v \
 	  $(CHECKS)/scan_broken/netlist.v tb/scan_shift_tb.sv > $(CHECKS)/scan_broken/files.f
 	$(call expect_failure,check-scan-shift-selftest,$(call SIMULATION,$(CHECKS)/scan_broken/files.f,scan_shift_tb),bits came back wrong)
+
+# The first chain is made 999 flops long.
+check-chain-balance-selftest:
+	sed -E "/CHAIN_LENGTH/s/'\{[0-9]+/'{999/" $(CHECKS)/scan/chains.svh > $(CHECKS)/unbalanced_chains.svh
+	$(call expect_failure,check-chain-balance-selftest,python3 scripts/check_chain_balance.py $(CHECKS)/unbalanced_chains.svh,clk chains run from)
 
 # The core reset port reaches no logic.
 check-xprop-selftest: $(CHECKS)/cells.v

@@ -59,7 +59,7 @@ suppress_message STA 1062
 source $platform_dir/setRC.tcl
 read_spef $spef
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 puts "integration-figures: [file tail $database], corner $corner, parasitics from $spef"
 
 proc worst_path {args} {

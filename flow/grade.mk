@@ -1,0 +1,58 @@
+# ------------------------------------------------------------------
+# grade.mk
+# Build and sign-off of the 1.2 GHz grade
+# ------------------------------------------------------------------
+
+GRADE_BUILD   = build/zaniah_1200
+GRADE_MAKE    = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD)
+GRADE_SIGNOFF = signoff run signoff/zaniah_1200.toml $(SIGNOFF_VARS_zaniah_1200)
+
+.PHONY: grade grade-views grade-checks grade-signoff grade-ci pin-shapes pin-shapes-selftest
+
+# ------------------------------------------------------------------
+# Design description
+# ------------------------------------------------------------------
+# The patched copy of release 1.2 at the grade's clocks. The sign-off
+# adds the first clock's period to every bench run, the power
+# workload's included.
+$(GRADE_BUILD)/design.json: eco/design.json $(ECO_SRC)/design.json
+	@mkdir -p $(@D)
+	sed -e 's|@SRC@|$(ECO_SRC)|g' -e 's|"period_ns": 0.888889|"period_ns": 0.833333|; s|"target_ns": 0.888889|"target_ns": 0.833333|' \
+	    -e 's|"period_ns": 1.777778|"period_ns": 1.666667|; s|"target_ns": 1.777778|"target_ns": 1.666667|' \
+	    -e 's|"constraints/func.sdc"|"constraints/func_1200.sdc"|' $< > $@.new
+	@test $$(grep -c '0\.833333\|1\.666667\|func_1200' $@.new) -eq 5 || (echo "grade: clocks or constraints not replaced in $@"; rm $@.new; exit 1)
+	mv $@.new $@
+
+# ------------------------------------------------------------------
+# Pins of layout E1
+# ------------------------------------------------------------------
+# The table is committed; it is written again from E1's routed DEF.
+pin-shapes: $(ECO_BUILD)/final.def
+	python3 scripts/pin_shapes.py $< flow/pins_e1.tsv
+
+# One pin loses its placement, which the table must refuse.
+pin-shapes-selftest: $(ECO_BUILD)/final.def
+	@mkdir -p $(CHECKS)
+	awk '/^PINS / { pins = 1 } /^END PINS/ { pins = 0 } pins && /USE SIGNAL/ { signal = 1 } \
+	     pins && signal && !done && sub(/\+ PLACED \( -?[0-9]+ -?[0-9]+ \) N ;/, ";") { done = 1 } { print }' $< > $(CHECKS)/unplaced_pin.def
+	$(call expect_failure,pin-shapes-selftest,python3 scripts/pin_shapes.py $(CHECKS)/unplaced_pin.def $(CHECKS)/unplaced_pin.tsv,has no placement)
+
+# ------------------------------------------------------------------
+# Layout, views, checks and sign-off
+# ------------------------------------------------------------------
+grade: $(GRADE_BUILD)/final.odb $(GRADE_BUILD)/final.gds
+	@cat $(GRADE_BUILD)/reports/10_droute_wns.rpt
+
+grade-views: grade
+	$(GRADE_MAKE) views
+
+grade-checks: grade
+	$(GRADE_MAKE) checks POWER_TABLE=build/signoff/zaniah_1200/power/instances.tsv
+
+grade-signoff: grade-views $(GRADE_BUILD)/design.json
+	$(GRADE_SIGNOFF)
+	$(MAKE) --no-print-directory grade-checks
+
+# Synthesis, placement and the early checks, for the landing check
+grade-ci: $(GRADE_BUILD)/design.json
+	$(GRADE_MAKE) place equivalence early check-floorplan
