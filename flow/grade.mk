@@ -56,3 +56,36 @@ grade-signoff: grade-views $(GRADE_BUILD)/design.json
 # Synthesis, placement and the early checks, for the landing check
 grade-ci: $(GRADE_BUILD)/design.json
 	$(GRADE_MAKE) place equivalence early check-floorplan
+
+# ------------------------------------------------------------------
+# Timing baseline on layout E1
+# ------------------------------------------------------------------
+# E1 with the sign-off's parasitics, timed against the grade's
+# constraints and, for reference, the 1.125 GHz grade's. STA-1062
+# tells that lite_clk is generated on a pin of its own.
+BASELINE_BUILD = build/grade_baseline
+BASELINE_RUNS  = func_1200:func:SS func_1200:func:FF shift:shift:SS shift:shift:FF func:func:SS func:func:FF
+BASELINE_TSV   = $(foreach run,$(BASELINE_RUNS),$(BASELINE_BUILD)/$(word 1,$(subst :, ,$(run)))_$(word 3,$(subst :, ,$(run))).tsv)
+
+.PHONY: grade-baseline grade-baseline-selftest
+
+grade-baseline:
+	@mkdir -p $(BASELINE_BUILD)
+	@for run in $(BASELINE_RUNS); do \
+	  IFS=: read -r sdc mode corner <<< "$$run"; \
+	  log=$(BASELINE_BUILD)/$${sdc}_$$corner.log; \
+	  MODE=$$mode CORNER=$$corner SDC=constraints/$$sdc.sdc DB=$(ECO_BUILD)/final.odb \
+	    SPEF=$(ECO_SPEF_DIR)/$$corner.spef OUT=$(BASELINE_BUILD)/$${sdc}_$$corner.tsv \
+	    $(call LAYOUT_IN,$(BASELINE_BUILD),) scripts/grade_baseline.tcl > $$log 2>&1 \
+	    || { tail -5 $$log; exit 1; }; \
+	  if $(LAYOUT_WARNINGS) $$log | grep -v STA-1062; then exit 1; fi; \
+	  grep -E '^(FIGURE summary|PASS|FAIL)' $$log; \
+	done
+	python3 scripts/grade_baseline.py --record runs/g0_grade_baseline.rst $(BASELINE_TSV)
+
+# A row that ends at a scan input in the functional mode must be refused.
+grade-baseline-selftest:
+	@mkdir -p $(CHECKS)
+	cp $(BASELINE_BUILD)/func_1200_SS.log $(CHECKS)/spoiled_baseline.log
+	awk -F'\t' -v OFS='\t' 'NR == 3 { sub(/\/D$$/, "/SI", $$1) } 1' $(BASELINE_BUILD)/func_1200_SS.tsv > $(CHECKS)/spoiled_baseline.tsv
+	$(call expect_failure,grade-baseline-selftest,python3 scripts/grade_baseline.py $(CHECKS)/spoiled_baseline.tsv,matches no class)
