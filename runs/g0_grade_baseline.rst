@@ -377,3 +377,33 @@ Port              Setup,     Setup,     Hold,      Input budget at the grade
   as for E1.
 - No repair was tried, and the gain of an LVT or SLVT swap on these paths
   was not measured.
+
+6 Plan
+======
+
+Each class is closed at its cause, the cheapest step first, and every step
+is judged at placement or global route against the tables above.
+
+1. Synthesis at the grade's clock with ``constraints/func_1200.sdc``. The
+   failing paths are cell-bound arithmetic with RVT cells on them, so the
+   first trials map the logic to LVT alone and let synthesis build for speed.
+   A faster adder structure is tried by barring the weak full adder
+   ``FAx1``, with its area measured against the floorplan check's 55% bound
+   and the cell-area target of 9,380 um2.
+2. Sizing and buffering stay with the flow's repair after placement, after
+   the tree and at global route, as for the 1.125 GHz grade.
+3. Hold is repaired at its causes. The classes of the 1.125 GHz grade (scan
+   ports, scan hops and short paths between skewed leaves) are expected again,
+   and LVT makes the short paths shorter, so the repair margin follows the
+   loss measured from global to detailed routing.
+4. The routed threshold swap from LVT to RVT keeps its 10 ps guard band, so
+   the grade keeps the 1.125 GHz grade's power recovery where slack allows.
+   SLVT is used only on paths that still miss after routing, and its share is
+   held below the 32% cap by a guard band that the run record derives.
+5. Floorplan, macros, keep-out, fences and power grid stay as in release 1.2.
+   Every signal pin is placed from ``flow/pins_e1.tsv`` at E1's position,
+   layer and shape.
+6. Useful skew is not used unless a class remains that only skew can close,
+   and then only with the crossing skew and the port registers measured.
+7. The last violations are mended by the ECO stage on the routed database
+   (``flow/eco.tcl``), with the sign-off's parasitics.
