@@ -32,12 +32,12 @@ ECO_RTL      = $(addprefix $(ECO_SRC)/,$(RELEASE_RTL))
 
 RTL_zaniah             = $(RELEASE_RTL)
 SDC_zaniah             = constraints/func.sdc
-SYNTH_zaniah           = SYNTH_VT="LVT RVT"
+SYNTH_zaniah           = SYNTH_VT="LVT RVT" SYNTH_DONT_USE= SYNTH_GOAL=balanced
 SETTINGS_zaniah        =
 
 RTL_zaniah_eco         = $(ECO_RTL)
 SDC_zaniah_eco         = constraints/func.sdc
-SYNTH_zaniah_eco       = SYNTH_VT="LVT RVT"
+SYNTH_zaniah_eco       = SYNTH_VT="LVT RVT" SYNTH_DONT_USE= SYNTH_GOAL=balanced
 SETTINGS_zaniah_eco    =
 SOURCES_zaniah_eco     = $(ECO_SRC)/design.json
 SIGNOFF_VARS_zaniah_eco = -D build=$(ECO_BUILD) -D src=$(ECO_SRC)
@@ -196,6 +196,7 @@ include eco/eco.mk
 # The 1.2 GHz grade
 # ------------------------------------------------------------------
 include flow/grade.mk
+include scripts/grade_compare.mk
 
 # ------------------------------------------------------------------
 # Project checks
@@ -207,9 +208,10 @@ include scripts/checks.mk
 # ------------------------------------------------------------------
 .PHONY: feed-points signoff
 
-# The feed points follow the routed outline and are committed.
-feed-points: $(BUILD)/final.odb
-	DB=$(BUILD)/final.odb POWER_TOML=signoff/zaniah.power.toml $(LAYOUT) scripts/feed_points.tcl
+# The feed points follow the routed outline of R13 and are committed;
+# the other layouts share its outline and grid.
+feed-points: build/zaniah/final.odb
+	DB=build/zaniah/final.odb POWER_TOML=signoff/zaniah.power.toml $(call LAYOUT_IN,build/zaniah,) scripts/feed_points.tcl
 
 # Release 1.1 first, then the ECO of release 1.2 on its layout, then
 # the 1.2 GHz grade

@@ -322,3 +322,232 @@ ER-23 none     ``read_data_q[0]`` loads only when none needed                   
                ``rready``. ``ID`` reads
                0x5A530101
 ===== ======== ================================== ======================================= =====================================
+
+7 1.2 GHz grade review
+======================
+
+The 1.2 GHz grade lays out the RTL of release 1.2 anew with ``clk`` at 833.333
+ps, in the outline and with the pins of layout E1. Its baseline
+(``runs/g0_grade_baseline.rst``, G0), the plan in section 6 of that record,
+the grade's constraints (``constraints/func_1200.sdc``), its settings
+(``flow/settings_1200.tcl``), the pin table (``flow/pins_e1.tsv``) and its
+sign-off configuration (``signoff/zaniah_1200.toml``) were reviewed as
+committed with the plan (4531794), by working failing cases through them.
+
+The review was made after trial placements of the grade had already been run,
+and it draws on them. Four trial netlists were placed: FAx1 barred (run G2, called t1 below), the
+speed goal (G3, t2), the speed goal with RVT logic barred (G4, t3, the chosen
+setting) and RVT logic barred at the balanced goal (G5, t4). Trial t3 was
+also routed to a final layout, with the hold margin of run G6. The project's checks of stage use, fanout, threshold voltage,
+utilization, clocks and scan chains were run on a copy of that layout with the
+grade's settings. Its port paths, hold at SS, TT and FF and leakage were timed
+on the review's own extraction, since no sign-off of the grade has been run.
+The SRAM power was worked from the power table of the sign-off of E1.
+
+The following table gives the findings of this review.
+
+===== ========== ==================================== ====================================== ====================================
+ID    Severity   Failing case                         Fix or action                          Cover
+===== ========== ==================================== ====================================== ====================================
+GR-1  serious    The ECO stage (``flow/eco.tcl``)     The grade's ECO rule names the grade's the grade's ECO stage, whose log
+                 reads the parasitics of              own sign-off folder in SIGNOFF_DIR,    must name the grade's sign-off
+                 ``build/signoff/zaniah`` unless      and ``flow/eco.tcl`` stops when the    folder
+                 SIGNOFF_DIR is set, and no rule of   folder it is given holds no
+                 the grade sets it. R13's SS          parasitics, in place of extracting
+                 parasitics read on t3 left 52,909    afresh
+                 drivers partly and 6,511 wholly
+                 without parasitics, with over 3,000
+                 timer warnings (STA-1647, STA-1650,
+                 STA-1654), so the stage's rule
+                 deletes ``eco.odb`` as if
+                 constraints were not found. Without
+                 that folder the stage extracts
+                 afresh, which only its log tells
+GR-2  serious    ``flow/eco.tcl`` reads the           The parasitics of both corners are     eco_before_wns.rpt of zaniah_1200
+                 constraints before the parasitics,   read before the constraints, as in     against the sign-off's port slack
+                 so the port budgets count from a     ``scripts/grade_baseline.tcl`` and the
+                 register picked on a tree without    sign-off
+                 wires. Section 5 of G0 saw this move
+                 ``rst_n`` from +5.73 to -15.32 ps
+                 and ``m_axis_tready`` from +13.88 to
+                 -7.17 ps on E1. The ECO would then
+                 mend port paths that pass sign-off,
+                 and it times port hold against
+                 another reference than sign-off does
+GR-3  serious    The 0.37 mW addition (SG-5) gives    0.38 mW for each SRAM, which is the    macro_power_mw goal
+                 22.41 mW against the minimum of 22.4 3.733 mW of the limits less 3.228 mW
+                 mW. The six SRAM views drew 18.98 mW of clock pin and 0.129 mW of leakage,
+                 in the sign-off of E1, which is      rounded up. Clock pins and leakage
+                 20.19 mW at 1.2 GHz. Their clock     alone then give 22.42 mW
+                 pins (1.345 pJ an edge) and leakage
+                 (0.129 mW each) give 22.36 mW with
+                 the addition, and the rest is 0.05
+                 mW of data pins and output nets,
+                 0.03 mW of it on wires that the new
+                 layout draws again
+GR-4  minor      ``scripts/check_stage_use.tcl``      round() in place of int(), which keeps check-stage-use, whose log must read
+                 truncates 60% of the period with     533 ps for the 1.125 GHz grade         ``limit 500 ps``
+                 int(). 0.6 x 833.333 is 499.9998,
+                 which Tcl makes 499. On t3 the check
+                 printed 500 ps only because the
+                 timer holds the period slightly
+                 above 833.333 ps. Trial t3 passes at
+                 696.7 to 760.3 ps
+GR-5  minor      Barring FAx1 (trial t1) fills 55.69% The FAx1 trial is dropped from step 1  check-floorplan, check-utilization
+                 of the core at the floorplan, over   of the plan. The chosen setting (t3)   and the cell_area_um2 goal
+                 the bound of 55%, with 9,298 um2 of  fills 53.14% at the floorplan and ends
+                 cells placed. Trial t3 grew 5.1%     at 8,864.5 um2, 21.2% over its
+                 from placement to its final layout,  synthesis
+                 which would take t1 to about 9,780
+                 um2, over the goal of 9,380 um2
+GR-6  minor      Step 4 of the plan keeps SLVT for    If a class needs SLVT,                 check-vt (SLVT share) and the GDS
+                 paths that still miss after routing, ``flow/settings_1200.tcl`` adds its    merge, which already streams the
+                 but the flow's Liberty and LEF lists Liberty and LEF for every stage, and   SLVT cells for the grade
+                 hold LVT and RVT only and the routed the run record derives the guard band
+                 swap goes from LVT to RVT, so no     below 32%
+                 stage can place an SLVT cell. t3
+                 holds none
+GR-7  minor      A new synthesis moves the chains.    The grade's integration notes give its check-scan-shift and
+                 Trial t3 has 44 register clones      own chain table from check-scan-shift, check-chain-balance
+                 against the 48 of E1, so its 10,579  and a parent that loads the table of
+                 ``clk`` flops fill 15 chains of 705  E1 takes the grade's instead
+                 and 706 and a full load stays 706
+                 cycles. Its chains of 706 are 3, 7,
+                 11 and 14 (E1 2, 4, 5, 6, 7, 9, 12
+                 and 14), so eight chains change
+                 length and six change polarity
+                 against the chain table of E1
+GR-8  minor      check-chain-balance reads            The table gets a rule of its own, and  check-chain-balance
+                 ``checks/scan/chains.svh`` with no   both checks depend on it
+                 prerequisite, so under ``make -j``
+                 it can pass on the table of an
+                 earlier layout before
+                 check-scan-shift writes the new one
+GR-9  minor      The hold margin of                   The trials are recorded in a run       the sign-off's hold slack of
+                 ``flow/settings_1200.tcl`` cites run record with their hold loss, and the   zaniah_1200 at SS, TT and FF
+                 G4, which has no record in           setting cites it
+                 ``runs/``. Trial t3 lost 8.9 ps of
+                 hold at FF from global to detailed
+                 routing (12.0 to 3.1 ps in the
+                 flow's reports), not 7.9 ps. On the
+                 review's extraction t3 holds +2.77
+                 ps at FF (``scan_in[8]``), +3.59 ps
+                 at SS and +2.92 ps at TT
+GR-10 minor      Leakage must be recorded at TT and   A rule of the grade runs               power-breakdown of zaniah_1200 at TT
+                 SS with the SLVT share, but no rule  power-breakdown at TT and SS with the  and SS
+                 of the grade runs power-breakdown,   parasitics and activity of
+                 whose parasitics and activity        ``build/signoff/zaniah_1200``
+                 default to ``build/signoff/zaniah``.
+                 The script refuses another layout's
+                 parasitics, so such a run fails and
+                 misreports nothing. On t3 the
+                 standard cells leak 0.0228 mW at TT
+                 and 0.2415 mW at SS on the review's
+                 extraction (E1 0.0216 and 0.2108
+                 mW), with 27.9% LVT and no SLVT
+GR-11 minor      Two paths lead from the grade into   Every configuration names all three    the clean rebuild of R13 and E1,
+                 the 1.125 GHz builds.                synthesis settings, and the script     byte for byte
+                 ``tools/synth.tcl`` takes            stops on one that is unset. The feed
+                 SYNTH_DONT_USE and SYNTH_GOAL from   points are written from R13 only, or
+                 the environment, SYNTH_zaniah and    the grade gets a file of its own once
+                 SYNTH_zaniah_eco name neither, and   its grid differs
+                 make hands its command-line
+                 variables to every recipe, so a
+                 ``make`` with SYNTH_GOAL=speed on
+                 its command line reaches the
+                 synthesis of R13 and E1 without
+                 moving their stamps. ``make
+                 feed-points
+                 BUILD=build/zaniah_1200`` rewrites
+                 ``signoff/zaniah.power.toml``, which
+                 R13 and E1 include
+GR-12 minor      The tables of G0 add up (1,180       Each step of the plan is judged        check-stage-use and the routed setup
+                 endpoints in each) but describe the  against the trial's own paths, and the report of zaniah_1200
+                 netlist of E1, which the grade       classes of G0 serve the choice of
+                 replaces. On t3 at detailed routing  synthesis settings only
+                 ``u_config.coef_q`` starts 7 of the
+                 20 worst ``clk`` paths, all into the
+                 filter's F1 registers, where G0 has
+                 13 endpoints from ``u_config``. F1
+                 and B keep the least stage slack on
+                 t3 (10.2 ps)
+GR-13 none found The pin table against the frozen     none needed                            the frozen check (ports, pins,
+                 check. The final DEF of t3 holds the                                        pin_order, outline) of zaniah_1200
+                 pin section of E1 line for line, 409
+                 pins in the same order with VDD and
+                 VSS and their 20 M7 shapes each, and
+                 the same die and rows. Only the
+                 names of the nets on the 16
+                 ``scan_out`` pins differ
+GR-14 none found RVT logic barred in synthesis. The   none needed                            check-vt and the sign-off's equiv
+                 clock gate cell ICGx1_ASAP7_75t_R is                                        check
+                 freed again after the bar (80 gates
+                 on t3, as on E1), the hold cells are
+                 LVT, and the routed swap made 10,367
+                 swaps to RVT, so t3 is 72.1% RVT (E1
+                 75.3%). Leakage rises as GR-10 gives
+GR-15 none found Crossing skew with the grade's LVT   none needed                            check-clocks at SS and FF in both
+                 tree. On t3 the largest is -25.68 ps                                        modes
+                 at SS and -21.33 ps at FF, from
+                 ``u_regs.cinit_q`` to the gated
+                 ``u_pilot.base_q``, against 30 ps
+                 (R13 -28.61 ps at SS)
+GR-16 none found ``rst_n`` at +5.73 ps on E1. Only    none needed                            the sign-off's setup slack on the
+                 the flow's repair of port paths                                             ``rst_n`` port path (SG-1)
+                 holds it, and on t3 it left +34.26
+                 ps of setup at SS (to
+                 ``u_egress.read_pointer_q[2]``) and
+                 +13.04 ps of hold at FF, with
+                 ``m_axis_tready`` at +27.13 ps
+GR-17 none found The design file or workload at a     none needed                            the sign-off's bench, gatesim and
+                 wrong period.                                                               power checks of zaniah_1200 (period
+                 ``build/zaniah_1200/design.json``                                           and workload_ns figures)
+                 gives 0.833333 and 1.666667 ns and
+                 ``constraints/func_1200.sdc``, and
+                 its rule counts the five
+                 replacements. The testbench takes
+                 ``+period_ns`` from the first clock
+                 and toggles ``lite_clk`` on every
+                 rising edge of ``clk``, and the
+                 power workload is a run of that
+                 file. Only eco-bench and bench-runs
+                 keep 0.888889 ns, for R13 and E1
+GR-18 none found Logic power and IR drop at the       none needed                            the logic_power_mw goal and the
+                 grade, as estimates. The logic power                                        sign-off's ir check
+                 of E1 (19.30 mW) scales to 20.59 mW
+                 at 1.2 GHz, before the 3.9% more
+                 cell area of t3, against 22.36 mW.
+                 The drop of E1 (2.27% at 40.38 mW)
+                 scales to about 2.5% at 44 mW,
+                 against 3%
+===== ========== ==================================== ====================================== ====================================
+
+The following table gives the findings of the request for the grade, each of
+which is fixed in the request text.
+
+===== ========== ==================================== ====================================== ====================================
+ID    Severity   Failing case                         Fix or action                          Cover
+===== ========== ==================================== ====================================== ====================================
+SG-1  serious    ``rst_n`` at a budget of 444 ps has  Fixed in the request text              the grade's setup slack on the
+                 -19 ps at 833 ps on the path of E1,                                         ``rst_n`` port path
+                 whose pin and port registers are
+                 fixed
+SG-2  serious    The pin placer places from the       Fixed in the request text              the frozen check of the grade's
+                 netlist, so a new synthesis moves                                           configuration
+                 the pins and the drop-in frozen
+                 check fails
+SG-3  serious    The power goal (40.4 mW) and the     Fixed in the request text              the grade's power check and goals
+                 leakage goal (0.796 mW) of the 1.125
+                 GHz grade cannot hold at 1.2 GHz
+SG-4  serious    A listed miss gives SIGNOFF OPEN,    Fixed in the request text              the grade's verdict as the README
+                 which ``--release`` refuses                                                 states it
+SG-5  minor      A fixed addition of 0.35 mW for each Fixed in the request text              macro_power_mw goal
+                 SRAM leaves the SRAMs at 22.29 mW
+                 against 22.4 mW
+SG-6  minor      706 cycles leave room for 7 more     Fixed in the request text              the chain table and the scan shift
+                 ``clk`` flops                                                               simulation
+SG-7  minor      The new lock makes the earlier       Fixed in the request text              the whole sign-off of the ECO
+                 release commits fail the lock check,                                        configuration in ``make signoff``
+                 and the bench of ded8e26 has had no
+                 gate-level run
+===== ========== ==================================== ====================================== ====================================

@@ -18,13 +18,11 @@ define routing_rules
 $(call stamp,$(1),8_cts,flow/cts.tcl flow/scan_order.tcl $(call common,$(1)) $(SDC_$(1)) build/$(1)/stamps/7_placed.hash)
 $(call stamp,$(1),10_droute,flow/route.tcl $(call common,$(1)) build/$(1)/stamps/8_cts.hash)
 $(call stamp,$(1),10_vt,flow/vt_swap.tcl $(call common,$(1)) $(SDC_$(1)) build/$(1)/stamps/10_droute.hash)
-$(call stamp,$(1),final,flow/finish.tcl $(call common,$(1)) $(SDC_$(1)) build/$(1)/stamps/10_vt.hash)
-$(call stamp,$(1),eco,flow/eco.tcl $(call common,$(1)) build/$(1)/stamps/final.hash)
+$(call stamp,$(1),$(FINISH_$(1)),flow/finish.tcl $(call common,$(1)) $(SDC_$(1)) build/$(1)/stamps/10_vt.hash)
 
 $(call stage,$(1),8_cts,cts,build/$(1)/7_placed.odb)
 $(call stage,$(1),10_droute,route,build/$(1)/8_cts.odb)
-$(call stage,$(1),final,finish,build/$(1)/10_droute.odb build/$(1)/10_vt_swap.tsv)
-$(call stage,$(1),eco,eco,build/$(1)/final.odb)
+$(call stage,$(1),$(FINISH_$(1)),finish,build/$(1)/10_droute.odb build/$(1)/10_vt_swap.tsv)
 
 # The swap list is the stage's result, since its session holds the
 # extracted wires and the routed layout is kept as it is.
@@ -33,11 +31,19 @@ build/$(1)/10_vt_swap.tsv: build/$(1)/stamps/10_vt.hash build/$(1)/10_droute.odb
 	$(call LAYOUT_IN,build/$(1),$(SETTINGS_$(1))) flow/vt_swap.tcl > build/$(1)/logs/10_vt.log 2>&1 \
 	  || (tail -20 build/$(1)/logs/10_vt.log; exit 1)
 	@if $(LAYOUT_WARNINGS) build/$(1)/logs/10_vt.log; then echo "10_vt: constraints or objects not found"; rm -f $$@; exit 1; fi
-
-build/$(1)/eco.def: build/$(1)/eco.odb ;
 endef
 
+# The 1.2 GHz grade's finishing stage writes routed.odb, which its ECO
+# on the sign-off's parasitics takes to final.odb (flow/grade.mk).
+FINISH_zaniah      = final
+FINISH_zaniah_1200 = routed
+
 $(foreach config,zaniah zaniah_1200,$(eval $(call routing_rules,$(config))))
+
+# Timing ECO of the 1.125 GHz grade's final layout
+$(eval $(call stamp,zaniah,eco,flow/eco.tcl $(call common,zaniah) build/zaniah/stamps/final.hash))
+$(eval $(call stage,zaniah,eco,eco,build/zaniah/final.odb))
+build/zaniah/eco.def: build/zaniah/eco.odb ;
 
 cts: $(BUILD)/8_cts.odb
 	@cat $(BUILD)/reports/8_cts_wns.rpt

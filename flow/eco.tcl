@@ -20,10 +20,17 @@ foreach file $lib_files {
   read_liberty -corner slow $file
   read_liberty -corner fast [string map {_SS_ _FF_} $file]
 }
-read_db $build_dir/final.odb
+# The start and the result are final and eco unless a grade's flow
+# names them.
+set eco_start [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "final"}]
+set eco_name  [expr {[info exists ::env(ECO_NAME)]  ? $::env(ECO_NAME)  : "eco"}]
+set netlist_removed [list FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R $tap_master]
+read_db $build_dir/$eco_start.odb
 set ::clock_tree_built 1
-read_constraints
 
+# The parasitics go ahead of the constraints, as in sign-off, so that
+# the port budgets take their reference register from the routed tree.
+# A folder that the flow names must hold them.
 set signoff_dir [expr {[info exists ::env(SIGNOFF_DIR)] ? $::env(SIGNOFF_DIR) : "build/signoff/zaniah"}]
 set spef_slow   $signoff_dir/parasitics/SS.spef
 set spef_fast   $signoff_dir/parasitics/FF.spef
@@ -31,10 +38,13 @@ if {[file exists $spef_slow] && [file exists $spef_fast]} {
   read_spef -corner slow $spef_slow
   read_spef -corner fast $spef_fast
   puts "eco: parasitics of $signoff_dir"
+} elseif {[info exists ::env(SIGNOFF_DIR)]} {
+  error "eco: no parasitics in $signoff_dir"
 } else {
   extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
   puts "eco: no parasitics in $signoff_dir, extracted afresh"
 }
+read_constraints
 
 proc report_corners {stage} {
   set lines {}
@@ -54,15 +64,41 @@ report_corners eco_before
 # ------------------------------------------------------------------
 # Nothing to mend
 # ------------------------------------------------------------------
+# Scan enable
+# ------------------------------------------------------------------
+# The functional constraints hold scan_en at 0, which leaves its paths
+# to the SE pins and the scan paths to SI untimed for hold. Shift times
+# them from the port at a minimum budget of 0, so the hold check and
+# repair below also run with scan_en free, as in shift.
+proc scan_enable_timed {timed} {
+  if {$timed} {
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay 0 -min {*}[at_mean_arrival clk] [get_ports scan_en]
+    set_input_delay [expr {[get_property [get_clocks clk] period] / 2}] -max {*}[at_mean_arrival clk] [get_ports scan_en]
+  } else {
+    set_case_analysis 0 [get_ports scan_en]
+  }
+}
+
+proc worst_hold {} {
+  scan_enable_timed 1
+  set worst [tcl::mathfunc::min [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
+  scan_enable_timed 0
+  return $worst
+}
+
+# ------------------------------------------------------------------
 # A layout that meets both checks by the margins passes through
 # unchanged. The margins are 0 unless a round asks for more.
 set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set eco_hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)]  ? $::env(ECO_HOLD_MARGIN)  : 0}]
 set setup [worst_slack -max -corner slow]
-set hold  [worst_slack -min -corner fast]
+set hold  [worst_hold]
+puts [format "eco: setup %.1f ps at SS, hold %.1f ps with scan_en timed" $setup $hold]
 if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin} {
   puts "eco: setup and hold are met, the layout is kept as it is"
-  save_stage eco
+  save_stage $eco_name
+  write_verilog -remove_cells $netlist_removed $build_dir/$eco_name.v
   exit
 }
 
@@ -86,7 +122,11 @@ remove_fillers
 global_route -start_incremental
 
 repair_timing -setup -setup_margin $eco_setup_margin
+scan_enable_timed 1
+report_checks -path_delay min -corner slow -group_path_count 20 -format full_clock_expanded -digits 1 \
+  > $reports/eco_scan_hold_before.rpt
 repair_hold [expr {$eco_hold_margin + 2}]
+scan_enable_timed 0
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -141,7 +181,8 @@ set markers [regexp -all -line {^\s*violation type} [read $channel]]
 close $channel
 puts "eco: $markers router violations"
 
-save_stage eco
+save_stage $eco_name
+write_verilog -remove_cells $netlist_removed $build_dir/$eco_name.v
 
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_corners eco

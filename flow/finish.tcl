@@ -39,6 +39,9 @@ foreach line [split [string trim [read $channel]] \n] {
 close $channel
 puts "finish: $swapped threshold voltage swaps"
 
-write_db      $build_dir/final.odb
-write_def     $build_dir/final.def
-write_verilog -remove_cells [concat $fillers $tap_master] $build_dir/final.v
+# A grade that ends with an ECO on the routed layout names this stage's
+# result otherwise.
+set result [expr {[info exists finish_name] ? $finish_name : "final"}]
+write_db      $build_dir/$result.odb
+write_def     $build_dir/$result.def
+write_verilog -remove_cells [concat $fillers $tap_master] $build_dir/$result.v

@@ -38,10 +38,33 @@ pin-shapes-selftest: $(ECO_BUILD)/final.def
 	$(call expect_failure,pin-shapes-selftest,python3 scripts/pin_shapes.py $(CHECKS)/unplaced_pin.def $(CHECKS)/unplaced_pin.tsv,has no placement)
 
 # ------------------------------------------------------------------
+# ECO on the routed layout
+# ------------------------------------------------------------------
+# The finishing stage writes routed.odb. The ECO stage reads the
+# sign-off's parasitics of it, mends the last setup and hold misses,
+# with scan_en timed as in shift, and writes final.odb.
+GRADE_ROUTED = build/signoff/zaniah_1200_routed
+
+$(GRADE_BUILD)/routed.def $(GRADE_BUILD)/routed.v: $(GRADE_BUILD)/routed.odb ;
+
+$(GRADE_ROUTED)/parasitics/SS.spef $(GRADE_ROUTED)/parasitics/FF.spef &: $(GRADE_BUILD)/routed.def \
+                                                                          $(GRADE_BUILD)/routed.gds $(GRADE_BUILD)/design.json
+	$(GRADE_SIGNOFF) -D layout=routed --only parasitics --out $(GRADE_ROUTED)
+
+$(eval $(call stamp,zaniah_1200,final,flow/eco.tcl $(call common,zaniah_1200) $(SDC_zaniah_1200) build/zaniah_1200/stamps/routed.hash))
+
+$(GRADE_BUILD)/final.odb: $(GRADE_BUILD)/stamps/final.hash $(GRADE_BUILD)/routed.odb $(GRADE_ROUTED)/parasitics/SS.spef
+	@mkdir -p $(GRADE_BUILD)/logs
+	ECO_START=routed ECO_NAME=final ECO_HOLD_MARGIN=2 SIGNOFF_DIR=$(GRADE_ROUTED) \
+	  $(call LAYOUT_IN,$(GRADE_BUILD),$(SETTINGS_zaniah_1200)) flow/eco.tcl > $(GRADE_BUILD)/logs/final.log 2>&1 \
+	  || (tail -20 $(GRADE_BUILD)/logs/final.log; exit 1)
+	@if $(LAYOUT_WARNINGS) $(GRADE_BUILD)/logs/final.log; then echo "final: constraints or objects not found"; rm -f $@; exit 1; fi
+
+# ------------------------------------------------------------------
 # Layout, views, checks and sign-off
 # ------------------------------------------------------------------
 grade: $(GRADE_BUILD)/final.odb $(GRADE_BUILD)/final.gds
-	@cat $(GRADE_BUILD)/reports/10_droute_wns.rpt
+	@cat $(GRADE_BUILD)/reports/10_droute_wns.rpt $(GRADE_BUILD)/reports/eco_wns.rpt
 
 grade-views: grade
 	$(GRADE_MAKE) views

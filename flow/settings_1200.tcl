@@ -21,3 +21,10 @@ set pin_table        flow/pins_e1.tsv
 # scan ports 2.6 ps short. The margin covers that loss and leaves about
 # 4 ps after routing.
 set hold_margin      12
+
+# ------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------
+# The routed layout goes through the ECO stage on the sign-off's
+# parasitics before it is final.
+set finish_name      routed

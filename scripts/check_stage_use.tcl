@@ -74,7 +74,7 @@ if {$routed || $spef ne ""} {
 }
 read_sdc $func_sdc
 set period_ps [get_property [get_clocks clk] period]
-set limit_ps  [expr {int($limit_share * $period_ps)}]
+set limit_ps  [expr {round($limit_share * $period_ps)}]
 puts [format "stage-use: clk period %.3f ps, limit %d ps" $period_ps $limit_ps]
 source $platform_dir/setRC.tcl
 

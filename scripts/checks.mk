@@ -126,7 +126,7 @@ check-scan-shift: $(CHECKS)/cells.v
 	$(call simulate,scan-shift,$(SCAN_NETLIST),$(CHECKS)/scan,tb/scan_shift_tb.sv,scan_shift_tb)
 
 # Runs on the table that the scan-shift check writes.
-check-chain-balance:
+check-chain-balance: check-scan-shift
 	python3 scripts/check_chain_balance.py $(CHECKS)/scan/chains.svh
 
 check-xprop: $(CHECKS)/cells.v

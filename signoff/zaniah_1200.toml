@@ -8,11 +8,14 @@ name    = "zaniah_1200"
 design  = "$build/design.json"
 
 # The grade's build folder, the patched copy of the RTL and bench of
-# release 1.2, and the layout whose slot the grade takes
+# release 1.2, the layout whose slot the grade takes, and the layout
+# under judgement: final, or routed for the parasitics that the ECO
+# stage starts from
 [vars]
-build = "build/zaniah_1200"
-src   = "build/zaniah_eco/src"
-start = "build/zaniah_eco"
+build  = "build/zaniah_1200"
+src    = "build/zaniah_eco/src"
+start  = "build/zaniah_eco"
+layout = "final"
 
 related_clocks = [["clk", "lite_clk"]]
 
@@ -21,8 +24,8 @@ related_clocks = [["clk", "lite_clk"]]
 # ------------------------------------------------------------------
 [files]
 synth = "$build/synth/zaniah.v"
-def   = "$build/final.def"
-gds   = "$build/final.gds"
+def   = "$build/$layout.def"
+gds   = "$build/$layout.gds"
 
 # ------------------------------------------------------------------
 # Drop-in
@@ -66,12 +69,13 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # ------------------------------------------------------------------
 # The workload runs at the grade's period. Each SRAM must count
 # 3.733 mW, the energy per access of the 1.125 GHz grade at 1.2 GHz.
-# Its view scales the clock-pin power with the clock and not its
-# leakage, so the fixed addition grows from 0.35 to 0.37 mW.
+# Its view gives 3.228 mW of clock-pin power at 1.2 GHz (1.345 pJ on
+# each edge) and 0.129 mW of leakage, so 0.376 mW is missing, which is
+# added as 0.38 mW to every instance; the data pins come on top.
 [power]
 workload = "test=workload,cases=cases"
 mode     = "func"
-macro_mw.fakeram_256x128 = 0.37
+macro_mw.fakeram_256x128 = 0.38
 
 # ------------------------------------------------------------------
 # Structure
