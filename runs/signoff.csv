@@ -16,6 +16,23 @@ zaniah,setup_slack_ns,0.014283
 zaniah,synth_cells,47796
 zaniah,timed_endpoints,58257
 zaniah,wire_length_um,426911
+zaniah_1200,bench_bundle_cycles,1536
+zaniah_1200,bench_cancel_latency_cycles,20
+zaniah_1200,bench_cycles,12927
+zaniah_1200,bench_decision_latency_cycles,8
+zaniah_1200,cell_area_um2,8864.7
+zaniah_1200,core_area_um2,29666
+zaniah_1200,die_area_um2,31205.2
+zaniah_1200,excepted_endpoints,0
+zaniah_1200,exceptions,1
+zaniah_1200,hold_slack_ns,0.007454
+zaniah_1200,logic_power_mw,20.6782
+zaniah_1200,period_ns,0.833333
+zaniah_1200,power_mw,43.1468
+zaniah_1200,setup_slack_ns,0.014138
+zaniah_1200,synth_cells,48894
+zaniah_1200,timed_endpoints,58247
+zaniah_1200,wire_length_um,431980
 zaniah_eco,bench_bundle_cycles,1536
 zaniah_eco,bench_cancel_latency_cycles,20
 zaniah_eco,bench_cycles,12927
