@@ -30,11 +30,13 @@ $(GRADE_BUILD)/design.json: eco/design.json $(ECO_SRC)/design.json
 pin-shapes: $(ECO_BUILD)/final.def
 	python3 scripts/pin_shapes.py $< flow/pins_e1.tsv
 
-# One pin loses its placement, which the table must refuse.
-pin-shapes-selftest: $(ECO_BUILD)/final.def
+# One pin of R13's placed layout, whose pins are those of its final
+# layout, loses its placement, which the table must refuse.
+pin-shapes-selftest: build/zaniah/7_placed.odb
 	@mkdir -p $(CHECKS)
 	awk '/^PINS / { pins = 1 } /^END PINS/ { pins = 0 } pins && /USE SIGNAL/ { signal = 1 } \
-	     pins && signal && !done && sub(/\+ PLACED \( -?[0-9]+ -?[0-9]+ \) N ;/, ";") { done = 1 } { print }' $< > $(CHECKS)/unplaced_pin.def
+	     pins && signal && !done && sub(/\+ PLACED \( -?[0-9]+ -?[0-9]+ \) N ;/, ";") { done = 1 } { print }' \
+	  build/zaniah/placed.def > $(CHECKS)/unplaced_pin.def
 	$(call expect_failure,pin-shapes-selftest,python3 scripts/pin_shapes.py $(CHECKS)/unplaced_pin.def $(CHECKS)/unplaced_pin.tsv,has no placement)
 
 # ------------------------------------------------------------------
