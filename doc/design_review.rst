@@ -523,7 +523,11 @@ GR-18 none found Logic power and IR drop at the       none needed               
 ===== ========== ==================================== ====================================== ====================================
 
 The following table gives the findings of the request for the grade, each of
-which is fixed in the request text.
+which is fixed in the request text. Sign-off run S16 on layout G8 covers
+SG-1 to SG-5: setup holds on every port path (``rst_n`` +34.3 ps at SS in run
+C5), frozen passed, the grade's own power goals passed with 22.47 mW of
+SRAMs, and the verdict is SIGNOFF PASS. The chain table and scan-shift run of
+C5 cover SG-6, and S15 and S17 cover SG-7.
 
 ===== ========== ==================================== ====================================== ====================================
 ID    Severity   Failing case                         Fix or action                          Cover

@@ -149,3 +149,36 @@ Crossing skew, func, SS / FF    -28.61 /       -28.51 /
 Crossing skew, shift, SS / FF   -28.23 /       -28.13 /
                                 -24.13 ps      -24.13 ps
 =============================== ============== ==============
+
+6 1.2 GHz grade views
+=====================
+
+``make grade-views`` builds the views of the 1.2 GHz grade from its final
+layout, after the grade's timing ECO, under ``build/zaniah_1200/views/``. The
+files have the names and contents of section 1. The view check passed on the
+abstract, whose 409 pins match the DEF and which leaves the keep-out open on
+M1 to M3, and on both models (run C5). The netlist is the grade's final
+netlist, and the reference netlist of its equivalence check is the patched
+RTL of release 1.2 synthesized with the grade's settings,
+``build/zaniah_1200/synth/zaniah.v``. Sign-off run S16 proved the two equal
+and found no change of ports, pins, pin order or outline against E1.
+
+The timing models are written from ``constraints/func_1200.sdc`` without the
+driving cell, with ``clk`` at 833.333 ps and ``lite_clk`` at 1,666.67 ps.
+They hold the arcs of the grade's layout and must not be used with the
+netlist of E1. Read back with the grade's port budgets, every port slack of
+each model lies within +5 and -10 ps of the block's, and the comparison
+passed at both corners. The following table gives the worst differences,
+model less block, as ``make grade-views`` wrote them to ``compare_SS.rpt``
+and ``compare_FF.rpt`` beside the views.
+
+============== ============ ============ ============ ============
+Layout         SS setup     SS hold      FF setup     FF hold
+============== ============ ============ ============ ============
+R13            -5.64 ps     +3.11 ps     -1.44 ps     -1.23 ps
+1.2 GHz grade  -5.71 ps     -2.08 ps     -5.01 ps     +3.18 ps
+============== ============ ============ ============ ============
+
+The worst setup differences of the grade are those of ``m_axis_tready`` at SS
+and ``s_axil_wready`` at FF. The scan chains of the netlist differ from those
+of E1 and are given in the Zaniah-SIC Integration Notes, section 9.5.

@@ -40,7 +40,14 @@ Seventeen cells are added beside the drop count and the register file, among
 them two flip-flops on two scan chains (section 5). The views of E1 lie under
 ``build/zaniah_eco/views/`` with the same names as those of R13 (Zaniah-SIC
 Hand-off Record, section 5), and the figures of this document hold for E1
-where section 9 does not say otherwise.
+where section 10 does not say otherwise.
+
+The 1.2 GHz grade lays out the RTL of release 1.2 anew with ``clk`` at
+1.2 GHz and ``lite_clk`` at 600 MHz. It keeps the outline, ports, pin shapes
+and pin order of E1, so it drops into the same place in the modem, and its
+function, registers and ``ID`` are those of release 1.2. Its clocks, timing
+models, netlist, scan chains and power differ, as section 9 gives. Elsewhere
+this document describes the 1.125 GHz grade, R13 and E1.
 
 2 Pins
 ======
@@ -432,8 +439,201 @@ constraints derate by 10% early and late. Every figure on a path to or from
 an SRAM is therefore an estimate, in the timing models too, and so are the
 SRAM power and the IR drop of section 6.3.
 
-9 Open items
-============
+9 The 1.2 GHz grade
+===================
+
+9.1 Differences
+---------------
+
+The 1.2 GHz grade is built from ``signoff/zaniah_1200.toml`` in
+``build/zaniah_1200``. Its ``clk`` runs at 833.333 ps and its ``lite_clk`` at
+1,666.67 ps, still divided by two outside the block with rising edges aligned
+at the pins (Zaniah-SIC Specification, section 7.4). Synthesis, placement,
+clock tree and routing are new, but the pins keep the positions, layers and
+shapes of E1, so the pin tables of section 2 hold for the grade. The
+following table gives what a parent sees change.
+
+=============================== ================================ ================================
+Item                            E1, 1.125 GHz grade              1.2 GHz grade
+=============================== ================================ ================================
+``clk`` and ``lite_clk``        888.889 and 1,777.78 ps          833.333 and 1,666.67 ps
+Functional constraints          ``constraints/func.sdc``         ``constraints/func_1200.sdc``
+``rst_n`` and scan budgets      444 ps                           417 ps
+Timing models                   timed at 888.889 ps              timed at 833.333 ps on the
+                                                                 grade's netlist
+Netlist, parasitics, tree       those of E1                      new (sections 9.3 and 9.4)
+Scan chains                     section 5                        section 9.5
+Power                           section 6.3                      section 9.6
+Outline, pins, pin order        216.432 x 144.180 um, E1's pins  the same
+Function, registers, ``ID``     release 1.2, 0x5A530101          the same
+Shift mode                      5 ns, ``constraints/shift.sdc``  the same
+=============================== ================================ ================================
+
+Every other budget of section 8.2 stays in ps, as do the drivers, loads,
+uncertainty and derates of the constraints.
+
+9.2 Views
+---------
+
+``make grade-views`` builds the grade's views under
+``build/zaniah_1200/views/``, with the same file names as those of R13 and E1
+(Zaniah-SIC Hand-off Record, section 6). The views of one grade must not be
+mixed with those of the other. The timing models, the netlist, the
+parasitics and the constraints all belong to the grade's layout. Only the
+pins and the outline, in the LEF abstract and the GDS, match those of E1.
+
+9.3 Clocks
+----------
+
+The following table gives the worst crossing slacks of both grades, read as
+in section 3.1 with the parasitics of each grade's views. The 1.125 GHz
+figures are those of R13 (run C3), and the grade's come from run C5.
+
+================== ========= ============ ============ ============ ============
+Crossing           Grade     Setup, SS    Hold, SS     Setup, FF    Hold, FF
+================== ========= ============ ============ ============ ============
+clk to lite_clk    1.125 GHz +197.8 ps    +81.9 ps     +531.3 ps    +35.4 ps
+clk to lite_clk    1.2 GHz   +91.9 ps     +79.2 ps     +478.7 ps    +24.2 ps
+lite_clk to clk    1.125 GHz +117.7 ps    +57.4 ps     +507.3 ps    +21.6 ps
+lite_clk to clk    1.2 GHz   +78.7 ps     +61.0 ps     +448.3 ps    +27.6 ps
+================== ========= ============ ============ ============ ============
+
+For the grade, the rising edge of ``lite_clk`` must therefore reach its pin at
+most 24 ps after and at most 27 ps before that of ``clk``, against 35 ps and
+21 ps for the 1.125 GHz grade. As there, both limits come from the hold
+slacks at FF.
+
+The following table gives the clock figures of both grades, measured as in
+section 3.2 and by the clock check. The largest skew across a crossing is
+taken over every crossing endpoint, and the crossings of the grade hold
+within 30 ps at SS and FF in both modes.
+
+============================== ================ ================ ================ ================
+Figure                         1.125 GHz, SS    1.2 GHz, SS      1.125 GHz, FF    1.2 GHz, FF
+============================== ================ ================ ================ ================
+Largest skew across a crossing -28.61 ps        -25.68 ps        -24.24 ps        -21.33 ps
+``clk`` insertion              290.21 ps        290.78 ps        172.26 ps        164.11 ps
+``clk`` mean at registers      257.11 ps        261.53 ps        149.63 ps        147.04 ps
+``clk`` skew                   142.96 ps        108.88 ps        79.77 ps         63.01 ps
+``lite_clk`` insertion         251.94 ps        260.36 ps        147.81 ps        152.77 ps
+``lite_clk`` mean at registers 244.15 ps        251.83 ps        143.52 ps        148.08 ps
+``lite_clk`` skew              16.72 ps         18.06 ps         9.79 ps          9.10 ps
+SRAM clock pins                147 to 167 ps    181.9 to         92 to 101 ps     101.1 to
+                                                196.1 ps                          113.1 ps
+Source                         R13, C3          C5               R13, C3          C5
+============================== ================ ================ ================ ================
+
+E1 reads -28.51 ps of crossing skew at SS and the figures of R13 otherwise
+(run C4). In the grade the crossing skew is largest from
+``u_regs.cinit_q`` to the gated ``u_pilot.base_q``, and the shift mode gives
+the same figures as the functional mode. The SRAM clock pins are still
+clocked ahead of their registers, by less than in R13, which is why the
+``clk`` skew is smaller. A parent that balances its registers to the block
+must take the grade's mean arrivals.
+
+9.4 Port paths
+--------------
+
+The following table gives the three inputs with logic before their first
+register (section 8.3) for both grades, measured as in that section. The
+budget of ``rst_n`` is 417 ps in the grade.
+
+================== ========= ======== ============= =========== ============ ========== ======
+Port               Grade     Budget   Inside, SS    Setup       Latest       Hold       Source
+                                                    slack, SS   arrival      slack, FF
+================== ========= ======== ============= =========== ============ ========== ======
+``m_axis_tready``  1.125 GHz 445 ps   269 ps        +70.6 ps    516 ps       +8.2 ps    R13
+``m_axis_tready``  1.2 GHz   445 ps   256 ps        +27.1 ps    472 ps       +20.6 ps   C5
+``rst_n``          1.125 GHz 444 ps   335 ps        +36.3 ps    480 ps       +12.1 ps   R13
+``rst_n``          1.2 GHz   417 ps   269 ps        +34.3 ps    451 ps       +13.0 ps   C5
+``lite_rst_n``     1.125 GHz 890 ps   563 ps        +235.2 ps   1,125 ps     +11.6 ps   R13
+``lite_rst_n``     1.2 GHz   890 ps   459 ps        +220.1 ps   1,110 ps     +22.3 ps   C5
+================== ========= ======== ============= =========== ============ ========== ======
+
+``m_axis_tready`` and ``rst_n`` keep less than 40 ps beyond their budgets in
+the grade, so the parent must meet those budgets as given. Their worst setup
+paths at SS end at ``u_egress.read_pointer_q[2]``. Every other input of the
+grade meets a register with at least 175.5 ps of setup slack at SS, and each
+of the 190 outputs is driven by a register through a port buffer of its own
+(run C5).
+
+9.5 Scan chains
+---------------
+
+The grade has a synthesis of its own, and its final netlist holds 44 register
+clones against the 48 of E1, so its chains hold other flip-flops. The pins,
+the clock of each chain, the 705 or 706 ``clk`` flip-flops of a chain and the
+706 cycles of a full load are kept, but eight chains change length and six
+change polarity against the table of E1 in section 5. The following table gives the chains of the grade,
+traced by the scan check from its final netlist (run C5). A parent that loads
+the table of E1 must take this one instead.
+
+================================== ============ =========== ==============
+Chains (1.2 GHz grade)             Clock        Flip-flops  Polarity
+================================== ============ =========== ==============
+0, 1, 2, 4, 5, 6, 8, 9, 10, 12, 13 ``clk``      705 each    inverting
+3, 7, 11, 14                       ``clk``      706 each    not inverting
+15                                 ``lite_clk`` 601         inverting
+================================== ============ =========== ==============
+
+The chains hold 11,180 flip-flops. The scan-shift check of run C5
+simulated a full load and unload of every chain on the grade's netlist, and
+each returned its pattern.
+
+9.6 Power
+---------
+
+The following table gives the static IR drop and the power of the grade in
+sign-off run S16, against its bounds (Zaniah-SIC Specification, section 7.4),
+beside the 1.125 GHz grade in sign-off run S8.
+
+================================ ============== ============= =============
+Figure                           Limit, 1.2 GHz 1.2 GHz, S16  1.125 GHz, S8
+================================ ============== ============= =============
+Static IR drop, VSS              3%             2.14%         2.27%
+Static IR drop, VDD              3%             2.03%         2.08%
+SRAM power in the IR analysis    >= 22.4 mW     22.47 mW      21.08 mW
+Block power, workload at TT      not bound      43.15 mW      40.38 mW
+Logic power, workload at TT      <= 22.36 mW    20.68 mW      19.30 mW
+Leakage at TT                    not bound      0.799 mW      0.795 mW
+================================ ============== ============= =============
+
+The workload runs at the grade's clocks. Of its 43.15 mW, the clock tree
+takes 3.58 mW, the flip-flops 8.98 mW, the other logic 8.12 mW and the SRAMs
+22.47 mW. The drop is 15.0 mV on VSS and 14.2 mV on VDD, and on both rails
+it is largest at the clock buffer of ``u_ram_est_1`` near the north edge, at
+about (170.0, 141.6) um, as in R13. The feed points of section 6.2 apply
+unchanged. The SRAM power and the IR drop are estimates (section 8.4).
+
+The hottest 20 um window of the grade takes 1.431 mW (R13 1.259 mW) and
+touches the monitor keep-out of section 7 (run C5, with the power of S16).
+
+9.7 Sign-off timing
+-------------------
+
+The following table gives the worst slacks of the grade in sign-off run S16,
+with extracted parasitics, derates and clock uncertainty, beside those of
+the 1.125 GHz grade in S8.
+
+================================ ============= =============
+Slack                            1.2 GHz, S16  1.125 GHz, S8
+================================ ============= =============
+Setup, functional mode, SS       +14.1 ps      +14.3 ps
+Hold, functional mode, FF        +7.5 ps       +2.9 ps
+Setup, shift mode, SS            +1.38 ns      +1.44 ns
+Hold, shift mode, FF             +7.5 ps       +2.9 ps
+================================ ============= =============
+
+The worst setup path of the shift mode again runs from ``scan_en`` to the
+test enable of a clock gate. The worst hold path of both modes is a scan hop
+from ``u_ram_rx.write_data_q[127]`` to ``u_ram_res_a.write_data_q[117]``. In
+S16 every register at a port lies within 17 ps of the mean arrival of its
+clock at every corner of the functional mode, so the budgets can be used as
+described in section 8.2. The grade holds 55,007 standard cells with
+8,864.7 um2 of cell area, against 52,170 and 8,532 um2 for E1 (S11).
+
+10 Open items
+=============
 
 Sign-off run S8 passed every check that applies to the block, and the
 project's own checks passed on layout R13 (run C3). The clean rebuild S9
@@ -446,6 +646,15 @@ ECO layout E1, and the own checks passed on it (run C4). E1 differs from the
 figures of this document only as follows: 52,170 standard cells, 8,532 um2 of
 cell area, a largest crossing skew of -28.51 ps at SS, and the chain table of
 section 5. Its timing views, not those of R13, go with its netlist.
+
+For the 1.2 GHz grade, sign-off run S16 passed every check that applies on
+its layout, the frozen check of ports, pins, pin order and outline against E1
+included. Every own check passed on its final layout (run C5): stage use
+(696.7 ps at least, against 500 ps), register fanout (24), threshold voltage
+(27.90% LVT, 72.10% RVT, no SLVT), utilization (58.29%), clocks in both modes
+at SS and FF, hot spot, scan shift, chain balance and X propagation after
+reset, and the view check on its abstract and models.
+
 The following weaknesses remain.
 
 - Estimates. The timing figures on SRAM paths, the SRAM power and the IR drop

@@ -585,6 +585,115 @@ placed timing until none drives more than 23 functional sinks, before scan
 stitching, so that with the next scan input on the same net none drives more
 than 24.
 
+7.4 The 1.2 GHz grade
+---------------------
+
+The 1.2 GHz grade is the RTL of release 1.2 (``ID`` 0x5A530101) laid out
+anew with ``clk`` at 1.2 GHz. It keeps the outline of 216.432 x 144.180 um
+and the ports, pin shapes and pin order of layout E1, the 1.125 GHz grade, so
+that it drops into the same place in the modem. Function, registers, ``ID``,
+outline and pins are those of release 1.2. The grade differs in its clocks,
+its port budgets, its timing models, its power bounds and the layout inside.
+Everything else is as for the 1.125 GHz grade. The functional constraints
+are ``constraints/func_1200.sdc``, the shift mode keeps
+``constraints/shift.sdc``, and the sign-off limits are those of
+``signoff/zaniah_1200.limits.toml``.
+
+The following table gives the clocks of both grades.
+
+==================== ========================= =========================
+Clock                1.125 GHz grade           1.2 GHz grade
+==================== ========================= =========================
+``clk``, func        888.889 ps (1.125 GHz)    833.333 ps (1.2 GHz)
+``lite_clk``, func   1,777.78 ps (562.5 MHz)   1,666.67 ps (600 MHz)
+both clocks, shift   5 ns                      5 ns
+==================== ========================= =========================
+
+``lite_clk`` is still divided by two outside the block from the source of
+``clk``, with rising edges aligned at the pins (section 6.1), so a crossing
+is timed over one ``clk`` period of 833.333 ps. The clock uncertainty stays
+at 25 ps for setup and 8 ps for hold, and the derates at 5%.
+
+The following table gives the port budgets of the functional mode, as delays
+outside the block in ps, and what each leaves of its clock's period inside
+the block. Every minimum is 0, and the shift mode keeps 2,000 ps at 5 ns on
+every port.
+
+====================================== ============ ========= ========= =============== ===============
+Ports                                  Clock        Budget,   Budget,   Left inside,    Left inside,
+                                                    1.125 GHz 1.2 GHz   1.125 GHz       1.2 GHz
+====================================== ============ ========= ========= =============== ===============
+``s_axis_*``                           ``clk``      310       310       578.9 (65.1%)   523.3 (62.8%)
+``m_axis_*``                           ``clk``      445       445       443.9 (49.9%)   388.3 (46.6%)
+``s_axil_*``, ``lite_rst_n``, ``irq``  ``lite_clk`` 890       890       887.8 (49.9%)   776.7 (46.6%)
+``rst_n``                              ``clk``      444       417       444.9 (50.1%)   416.3 (50.0%)
+``scan_in``, ``scan_out`` 0 to 14      ``clk``      444       417       444.9 (50.1%)   416.3 (50.0%)
+``scan_in``, ``scan_out`` 15           ``lite_clk`` 444       417       1,333.8 (75.0%) 1,249.7 (75.0%)
+====================================== ============ ========= ========= =============== ===============
+
+The stream and AXI4-Lite budgets keep their values in ps, because the delays
+of the neighbouring blocks and of the wires across the modem do not scale
+with this block's clock. The block therefore gives up the whole 55.56 ps by
+which the core period shrinks on every stream path, and 111.11 ps on every
+AXI4-Lite path. The clock uncertainty of 25 ps comes off what is left, so a
+register path from ``m_axis_tready`` has 363.3 ps at most and one from the
+input stream 498.3 ps.
+
+``rst_n`` and the scan ports take half the core period, rounded to a whole
+ps, as the 1.125 GHz grade's 444 ps (444.44 ps) were derived. This gives
+417 ps (416.67 ps), so the block and its parent share the period evenly. The
+budget must follow the period, because at 444 ps ``rst_n`` would miss by
+19 ps at 833.333 ps on the path of E1.
+
+The SRAM power of the IR analysis and the logic power are bounded at the
+same energy per access and per cycle as for the 1.125 GHz grade, scaled by
+1.2 / 1.125 = 1.0667. The following table gives the bounds.
+
+=============================== ============= ============= ========================================
+Figure                          1.125 GHz     1.2 GHz       Derivation
+=============================== ============= ============= ========================================
+SRAM power in the IR analysis   >= 21.0 mW    >= 22.4 mW    3.5 mW per SRAM becomes 3.733 mW, for
+                                                            six SRAMs
+Logic power, workload at TT     <= 20.96 mW   <= 22.36 mW   20.96 mW x 1.0667
+Cell area                       <= 8,540 um2  <= 9,380 um2  cell area of R13 (8,530 um2) plus 10%
+Block power, workload at TT     <= 40.4 mW    not bound     recorded only
+Leakage at TT                   <= 0.796 mW   not bound     recorded only
+=============================== ============= ============= ========================================
+
+The SRAM view gives 3.228 mW of clock-pin power at 1.2 GHz (1.345 pJ on each
+edge) and 0.129 mW of leakage, so 0.376 mW is missing from each instance. The
+sign-off configuration adds 0.38 mW to every SRAM, and with clock pins and
+leakage alone the six SRAMs then count 22.42 mW. Their data pins come on top.
+The IR drop stays bounded at 3% of the supply.
+
+The layout inside is built at the grade's constraints, as the following table
+gives. Floorplan, macros, keep-out, fences, power grid and clock tree cells
+are those of sections 7.1 to 7.3.
+
+=============================== ============================ ============================
+Step                            1.125 GHz grade              1.2 GHz grade
+=============================== ============================ ============================
+Synthesis                       LVT and RVT logic, balanced  LVT logic with RVT logic
+                                                             barred, for speed
+Threshold swap after the tree   LVT to RVT, 40 ps guard band the same
+Threshold swap when routed      LVT to RVT, 10 ps guard band the same
+SLVT cells                      none used                    none used
+Hold repair margin              5 ps                         12 ps
+Timing ECO                      none, the routed layout is   on the sign-off's parasitics
+                                final                        of the routed layout, with
+                                                             ``scan_en`` timed as in shift
+Stage use, 60% of the period    533 ps                       500 ps
+=============================== ============================ ============================
+
+Apart from the clock gates, every RVT cell of the grade comes from the two
+swaps, which give back leakage only where the setup slack at SS allows it.
+The hold margin of 12 ps covers the 7.9 to 8.9 ps of hold slack that the LVT
+short paths lost at FF from global to detailed routing in the trial of the
+chosen synthesis setting. The scan chains keep their pins and their lengths
+of 705 or 706 ``clk`` flip-flops, but the new synthesis moves flip-flops
+between them, so the grade has a chain table of its own (Zaniah-SIC
+Integration Notes, section 9.5).
+
 8 Size
 ======
 

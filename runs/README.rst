@@ -33,6 +33,14 @@ R11   --         2     detailed route    +17.6  0     +8.7   8        0     17,1
 R12   --         2     detailed route    +28.5  0     +8.2   9        0     17,148
 R13   cb729f0    2     detailed route    +26.9  0     +2.9   6        0     17,097
 E1    e17e804    2     ECO on R13        +9.3   0     +0.0   --       0     17,099
+G1    --         2     detailed place.   -42.3  -570  --     --       --    16,997
+G2    --         2     detailed place.   +50.5  0     --     --       --    17,865
+G3    --         2     detailed place.   +5.0   0     --     --       --    17,079
+G4    --         2     detailed route    +20.2  0     -2.6   --       0     16,998
+G5    --         2     detailed place.   +5.3   0     --     --       --    16,927
+G6    4531794    2     detailed route    +24.6  0     +3.1   2        0     --
+G7    --         2     ECO on G6         +9.8   0     +7.6   --       0     --
+G8    25ab526    2     ECO on G6         +9.8   0     +7.6   2        0     17,292
 ===== ========== ===== ================= ====== ===== ====== ======== ===== ========
 
 2 Records
@@ -62,11 +70,19 @@ E1    e17e804    2     ECO on R13        +9.3   0     +0.0   --       0     17,0
 - e1_drop_count_eco.rst: the functional ECO of release 1.2 on R13 (layout
   E1), its cells, frozen figures and new paths, sign-off run S11 and own
   checks C4, the clean rebuild S12 and the release run S13.
+- s15_eco_bench_signoff.rst: the whole sign-off of the ECO configuration
+  with the bench of the later bench patch (S15).
+- g0_grade_baseline.rst: layout E1 timed against the 1.2 GHz grade, the
+  failing endpoints by class, and the grade's plan.
+- g1_grade_layout.rst: the 1.2 GHz grade's layouts G1 to G8 (synthesis
+  settings, hold margin, the ECO on the sign-off's parasitics), sign-off run
+  S16 and own checks C5, and the table against E1.
 
 Sign-off runs S1 to S5 read the layouts R4 to R8 in turn, S6 and S7 the
 clean rebuild of R8, S8 the layout R13, S9 and S10 the clean rebuild
 of R13, S11 the ECO layout E1, and S12 and S13 the clean rebuild of R13 and
-E1.
+E1. S15 read E1 with the later bench patch, S16 the grade's layout G8, and
+S17 and S18 the clean rebuild of R13, E1 and G8 for release 1.3.
 WNS, hold and overflow of R7 to R13 are the flow's own figures after
 detailed routing and at global route (edges one track over), and the
 sign-off figures are in the records. From R9 on, the WNS is read before the
@@ -76,4 +92,10 @@ commits and are described in the record of the power recovery. The WNS and
 hold of E1 are the flow's after the ECO, on its own extraction, and equal its
 figures for R13 before the ECO. The sign-off gives +14.3 and +2.9 ps for
 both layouts.
-runs/signoff.csv holds the figures that the last recorded run, S8, wrote.
+G1 to G5 differ in their synthesis settings only, and their WNS is read
+after detailed placement. G4 to G8 give the flow's figures after detailed
+routing and before the threshold swap, and G7 and G8 after their ECO on the
+flow's own extraction. G6 to G8 have 2 global-route edges over capacity. The
+area of G8 is the sign-off's cell area with the SRAMs.
+runs/signoff.csv holds the figures that the last recorded runs wrote: S8
+for ``zaniah``, S11 for ``zaniah_eco`` and S16 for ``zaniah_1200``.
