@@ -598,6 +598,10 @@ Logic power, workload at TT      <= 22.36 mW    20.68 mW      19.30 mW
 Leakage at TT                    not bound      0.799 mW      0.795 mW
 ================================ ============== ============= =============
 
+The standard cells alone leak 0.0254 mW at TT and 0.2415 mW at SS, against
+0.0216 mW and 0.2108 mW for the 1.125 GHz grade, with no SLVT cell in either
+grade (``make grade-compare`` on the sign-off runs S11 and S16, run C5).
+
 The workload runs at the grade's clocks. Of its 43.15 mW, the clock tree
 takes 3.58 mW, the flip-flops 8.98 mW, the other logic 8.12 mW and the SRAMs
 22.47 mW. The drop is 15.0 mV on VSS and 14.2 mV on VDD, and on both rails

@@ -90,6 +90,16 @@ misses as the sign-off: -1.3 ps at SS in the functional mode and -13.9 ps with
 with no router marker. The sign-off checks of G7 gave +14.14 ps of setup and
 +7.45 ps of hold, and frozen passed.
 
+G8 holds 254 hold buffers in 230 chains, against 185 in 134 chains on E1
+(``make grade-compare``, from ``make power-breakdown``). Their classes are
+those of the 1.125 GHz grade. The input stream's capture registers
+``u_ingress.beat_data_q`` take 43, as on E1, since ``s_axis_*`` has a minimum
+budget of 0. The configuration's ``threshold_q`` takes 26 (E1 44). Scan hops
+into SI pins take most of the rest, at least 126 in 18 register groups of the
+lanes, where LVT makes the hop from one flop's QN to the next SI shorter than
+on E1. ``core_reset`` keeps its 2, and the ECO's scan_en fix adds 2 at the SE
+pins of ``u_regs.cinit_q``.
+
 The following table gives the flow's own figures of G4, G6 and G8 by stage,
 setup at SS and hold at SS and FF in ps.
 
@@ -114,7 +124,8 @@ Sign-off run S16 (``signoff run signoff/zaniah_1200.toml``, with
 antenna, rebuilt, levels and faults not applicable and the record written
 for the first time. The frozen check kept the ports, pins, pin order and
 outline of E1, so the grade drops into its slot. The own checks on G8 (run C5,
-``make grade-checks``) all passed. The following lines are from the run.
+``make grade-checks``, with ``make grade-compare`` for the leakage and hold
+buffers) all passed. The following lines are from the run.
 
 .. code-block:: text
 
