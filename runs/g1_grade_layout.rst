@@ -183,7 +183,29 @@ stage was added, and their final DEF, final netlist and both synthesis
 netlists had the same SHA-256 as the builds of release 1.2. The clean
 ``make signoff`` of the release repeats that on the release commit.
 
-6 Failed or unchecked
+6 Release 1.3
+=============
+
+Run S17 is ``make signoff`` from a clean checkout of commit 73070be with an
+empty build folder, in 85 minutes. R13 and E1 came out with the same final
+DEF, final netlist and synthesis netlists as release 1.2, byte for byte, and
+G8 with the same final DEF and netlist as the build of S16. Each
+configuration passed, with every own check and self-test after it, and the
+record check of the grade passed on all 19 figures of S16.
+
+.. code-block:: text
+
+   SIGNOFF PASS zaniah: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS zaniah_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS zaniah_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS chain-balance: 10579 clk flops in 15 chains of 705 to 706, full load 706 cycles
+   PASS pin-shapes-selftest: the spoiled input was refused
+
+Run S18, ``signoff run signoff/zaniah_1200.toml --release`` on the build of
+S17, gave ``SIGNOFF PASS zaniah_1200: 30 passed`` in 23 minutes, with
+``release`` true in its report.
+
+7 Failed or unchecked
 =====================
 
 - G2 (``FAx1`` barred) was not routed, since it failed the floorplan bound.
