@@ -33,16 +33,16 @@ near their end. Four trials followed, each judged after detailed placement.
 The following table gives the five synthesis settings at placement. Cell
 area counts the SRAMs and taps, and utilization is that of the placed core.
 
-===== ======================================= ====== ========= ======== ===== =====
-Run   Setting                                 Cells  Synthesis Placed   Area  Util.
+===== ======================================= ====== ========= ======== ====== =====
+Run   Setting                                 Cells  Synthesis Placed   Area   Util.
                                                      area, um2 WNS, ps  um2
-===== ======================================= ====== ========= ======== ===== =====
+===== ======================================= ====== ========= ======== ====== =====
 G1    LVT and RVT, balanced                   48,732 15,576    -42.3    16,997 57.4%
 G2    as G1, ``FAx1`` barred                  55,073 16,349    +50.5    17,865 60.3%
 G3    LVT and RVT, speed goal                 50,081 15,703    +5.0     17,079 57.6%
 G4    RVT logic barred, speed goal            48,900 15,594    +19.3    16,998 57.3%
 G5    RVT logic barred, balanced              47,534 15,492    +5.3     16,927 57.1%
-===== ======================================= ====== ========= ======== ===== =====
+===== ======================================= ====== ========= ======== ====== =====
 
 Barring the full adder (G2) gains most, but its netlist fills 55.69% of the
 core at the floorplan, over the floorplan check's 55% bound, and its cells
