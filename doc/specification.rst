@@ -694,6 +694,71 @@ of 705 or 706 ``clk`` flip-flops, but the new synthesis moves flip-flops
 between them, so the grade has a chain table of its own (Zaniah-SIC
 Integration Notes, section 9.5).
 
+7.5 Spare cells
+---------------
+
+Layout B1 is layout E1 of release 1.2 with groups of spare cells placed into
+its free sites, so that a later fix of a few gates and a flop or two can be
+made in the metal layers alone. The spares are chosen for fixes in general,
+most of which land in control and status logic, and not for any one change.
+Every spare is RVT, to keep its leakage low. The following table gives the
+cells of one group.
+
+========================= ===== ============================================
+Cell                      Count Use in a fix
+========================= ===== ============================================
+``SDFHx1_ASAP7_75t_R``    2     a new register, the scan flop that synthesis
+                                maps to, so it can join a chain
+``INVx1_ASAP7_75t_R``     2     polarity, or a pair as a hold delay
+``NAND2xp5_ASAP7_75t_R``  2     any two-input function with the inverters
+``NOR2xp33_ASAP7_75t_R``  2     any two-input function with the inverters
+``AO21x1_ASAP7_75t_R``    1     a set term or a mux leg
+``OA21x2_ASAP7_75t_R``    1     a clear or hold term
+``XOR2xp5_ASAP7_75t_R``   1     a compare or a parity bit
+``BUFx4f_ASAP7_75t_R``    1     a long wire or a setup repair
+``TIELOx1_ASAP7_75t_R``   1     holds every input of the group low
+========================= ===== ============================================
+
+Every input of a spare, the clock, scan enable and scan input of the flops
+included, is tied low by its group's tie cell, and no output is connected.
+A spare flop is on no scan chain and no clock tree until a fix uses it. The
+scan-shift check leaves out spare flops whose clock pin is still tied, so
+that a used spare flop must join a chain of its own clock. Spare cells are
+named ``spare_<group>_<type><n>`` (``spare_g21_nand1``, for example).
+
+The groups lie on three grids of points:
+
+- a grid at a 20 um pitch over the core, starting 10 um inside its corner,
+  so that no site lies more than 14.2 um from a point of a full grid. A point
+  on an SRAM, or within 5 um of the side of one, is left out.
+- a point at each 20 um height of the grid on the centre line of every
+  channel between two SRAMs that is narrower than 20 um, since those
+  channels hold the SRAMs' pin buffers and lie far from the open core.
+- a grid at a 10 um pitch over the box of the register file's cells, found
+  by the instance names ``u_regs.*``, which replaces the coarse points within
+  5 um of that box.
+
+Each cell of a group takes the free sites nearest to its point, the flops
+first. Sites under the monitor keep-out and its halo and within the SRAMs'
+0.54 um halos are never used. Sites inside a unit's placement region are
+used, and a spare inside an exclusive region joins that region's group
+before legalization, or the legalizer would move it out. A group whose
+cells lie more than 5 um from its point after legalization is dropped. The
+flow script finds rows, free sites, regions and the register file's cells
+by query (``flow/spare_eco.tcl``, with the plan in
+``flow/settings_spare.tcl``).
+
+The spare area must lie between 0.5% and 2% of E1's cell area of 8,532 um2,
+that is 43 to 170 um2. A group takes 1.53 um2, so the plan allows at most
+111 groups. The ECO may change the wires of 500 nets at most: one tie net a
+group, fewer than 100, and the rest for nets that the router moves next to
+the new cells. The sign-off's frozen check of B1 keeps ports, pins, pin
+order, outline, placement, clock tree and logic of E1, with the spares
+excepted, and requires that no cell of E1 moves or is removed.
+
+The spares are the one class of cells in B1 that serves no function of the
+release. Their count, area and leakage are given in the run record of B1.
+
 8 Size
 ======
 
