@@ -193,6 +193,11 @@ include flow/backend.mk
 include eco/eco.mk
 
 # ------------------------------------------------------------------
+# Spare-cell base and metal-only fix of release 1.4
+# ------------------------------------------------------------------
+include metal/spare.mk
+
+# ------------------------------------------------------------------
 # The 1.2 GHz grade
 # ------------------------------------------------------------------
 include flow/grade.mk
@@ -213,13 +218,14 @@ include scripts/checks.mk
 feed-points: build/zaniah/final.odb
 	DB=build/zaniah/final.odb POWER_TOML=signoff/zaniah.power.toml $(call LAYOUT_IN,build/zaniah,) scripts/feed_points.tcl
 
-# Release 1.1 first, then the ECO of release 1.2 on its layout, then
-# the 1.2 GHz grade
+# Release 1.1 first, then the ECO of release 1.2 on its layout, the
+# 1.2 GHz grade, and the spare-cell base on layout E1
 signoff: views feed-points
 	$(SIGNOFF)
 	$(MAKE) checks checks-selftest
 	$(MAKE) eco-signoff
 	$(MAKE) grade-signoff pin-shapes-selftest
+	$(MAKE) spare-signoff
 
 # ------------------------------------------------------------------
 # Pictures

@@ -6,7 +6,8 @@
 """Usage: check_scan_shift.py NETLIST.v CHAINS.svh
 
 Writes the length, inversion and clock of every chain as a SystemVerilog
-include for tb/scan_shift_tb.sv.
+include for tb/scan_shift_tb.sv. A spare flop (spare_*) whose clock pin
+is still tied to a constant is on no chain and is left out of the count.
 """
 
 import re
@@ -15,7 +16,9 @@ import sys
 CHAINS = 16
 REPEATERS = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTING = re.compile(r"^(INV|CKINV)")
-OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "rd_out"}
+OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "rd_out", "H", "L"}
+TIES = re.compile(r"^TIE(HI|LO)")
+CONSTANTS = re.compile(r"^1'b[01]$")
 
 
 def fail(message):
@@ -138,12 +141,26 @@ def trace(chain, instances, drivers, loads, aliases):
         net = pins["QN"]
 
 
+def tied(net, instances, drivers):
+    if net is None:
+        return False
+    if CONSTANTS.match(net):
+        return True
+    return net in drivers and bool(TIES.match(instances[drivers[net][0]][0]))
+
+
 def main():
     if len(sys.argv) != 3:
         fail("usage: check_scan_shift.py NETLIST.v CHAINS.svh")
     instances, drivers, loads, aliases = read_netlist(sys.argv[1])
     rows = [trace(chain, instances, drivers, loads, aliases) for chain in range(CHAINS)]
-    total = sum(1 for cell, _ in instances.values() if cell.startswith("SDF"))
+    idle = []
+    for name, (cell, pins) in instances.items():
+        if cell.startswith("SDF") and tied(pins.get("CLK"), instances, drivers):
+            if not name.startswith("spare_"):
+                fail(f"{name} has its clock tied and is no spare flop")
+            idle.append(name)
+    total = sum(1 for cell, _ in instances.values() if cell.startswith("SDF")) - len(idle)
     if sum(row[0] for row in rows) != total:
         fail(f"the chains hold {sum(row[0] for row in rows)} of {total} scan flops")
 
@@ -155,7 +172,7 @@ def main():
         header.write(f"localparam int LONGEST_CHAIN = {max(row[0] for row in rows)};\n")
     for chain, (length, invert, clock) in enumerate(rows):
         print(f"scan-shift: chain {chain:2d} {clock:8s} {length:5d} flops, {'inverting' if invert else 'not inverting'}")
-    print(f"scan-shift: {total} scan flops on {CHAINS} chains")
+    print(f"scan-shift: {total} scan flops on {CHAINS} chains, {len(idle)} spare flops with a tied clock left out")
 
 
 if __name__ == "__main__":

@@ -3,6 +3,7 @@
 # PNG of the ECO's cells among the placed cells
 # ------------------------------------------------------------------
 # Run as: klayout -zz -rd units=TSV -rd cells=TSV -rd png=FILE -r eco_picture.py
+# Optional: -rd box=X1,Y1,X2,Y2 (um) for a fixed window, -rd labels=0
 
 import sys
 
@@ -14,6 +15,7 @@ ADDED_COLOUR = 0xd62728
 MARGIN       = 6.0
 TEXT_SIZE    = 0.45
 WIDTH        = int(globals().get("width", 900))
+LABELS       = globals().get("labels", "1") != "0"
 
 
 def fail(message):
@@ -44,21 +46,26 @@ with open(units) as table:
         name, unit = fields[0].replace("\\", ""), fields[1]
         if unit in ("die", "keepout", "halo", "macro"):
             continue
-        box = pya.DBox(*(float(value) for value in fields[2:]))
+        shape = pya.DBox(*(float(value) for value in fields[2:]))
         if name in added_names:
-            added.append((name, box))
+            added.append((name, shape))
         elif unit == "clock":
-            clock.append(box)
+            clock.append(shape)
         else:
-            start.append(box)
+            start.append(shape)
 missing = added_names - {name for name, _ in added}
 if missing:
     fail(f"cells not placed: {', '.join(sorted(missing))}")
 
 window = pya.DBox()
-for _, box in added:
-    window += box
+for _, shape in added:
+    window += shape
 window = window.enlarged(pya.DVector(MARGIN, MARGIN))
+if "box" in globals():
+    try:
+        window = pya.DBox(*(float(value) for value in box.split(",")))
+    except (TypeError, ValueError):
+        fail(f"box {box} is not X1,Y1,X2,Y2")
 
 # ------------------------------------------------------------------
 # Layout
@@ -70,16 +77,20 @@ start_layer = layout.layer(1, 0)
 clock_layer = layout.layer(2, 0)
 added_layer = layout.layer(3, 0)
 text_layer  = layout.layer(4, 0)
-for box in start:
-    if box.overlaps(window):
-        top.shapes(start_layer).insert(box)
-for box in clock:
-    if box.overlaps(window):
-        top.shapes(clock_layer).insert(box)
-for name, box in added:
-    top.shapes(added_layer).insert(box)
-    short = name.replace("u_sequencer.", "").replace("$_DFF_P_", "").replace("eco_", "")
-    text = pya.DText(short, pya.DTrans(1, False, box.center().x + TEXT_SIZE / 2, box.bottom + 0.1))
+for shape in start:
+    if shape.overlaps(window):
+        top.shapes(start_layer).insert(shape)
+for shape in clock:
+    if shape.overlaps(window):
+        top.shapes(clock_layer).insert(shape)
+for name, cell_box in added:
+    if not cell_box.overlaps(window):
+        continue
+    top.shapes(added_layer).insert(cell_box)
+    if not LABELS:
+        continue
+    short = name.replace("u_sequencer.", "").replace("$_DFF_P_", "").replace("eco_", "").replace("spare_", "")
+    text = pya.DText(short, pya.DTrans(1, False, cell_box.center().x + TEXT_SIZE / 2, cell_box.bottom + 0.1))
     text.size = TEXT_SIZE
     top.shapes(text_layer).insert(text)
 
