@@ -50,3 +50,20 @@ zaniah_eco,setup_slack_ns,0.014283
 zaniah_eco,synth_cells,47781
 zaniah_eco,timed_endpoints,58267
 zaniah_eco,wire_length_um,426999
+zaniah_spare,bench_bundle_cycles,1536
+zaniah_spare,bench_cancel_latency_cycles,20
+zaniah_spare,bench_cycles,12927
+zaniah_spare,bench_decision_latency_cycles,8
+zaniah_spare,cell_area_um2,8637.86
+zaniah_spare,core_area_um2,29666
+zaniah_spare,die_area_um2,31205.2
+zaniah_spare,excepted_endpoints,0
+zaniah_spare,exceptions,1
+zaniah_spare,hold_slack_ns,0.003006
+zaniah_spare,logic_power_mw,19.3042
+zaniah_spare,period_ns,0.888889
+zaniah_spare,power_mw,40.3808
+zaniah_spare,setup_slack_ns,0.01418
+zaniah_spare,synth_cells,47781
+zaniah_spare,timed_endpoints,58267
+zaniah_spare,wire_length_um,427509
