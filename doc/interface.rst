@@ -176,8 +176,7 @@ register is ignored with OKAY.
 
 The slave accepts one write and one read at a time, each completing with its
 response. When a write and a read are accepted in the same ``lite_clk``
-cycle, the read returns the value from before the write. A write to
-``IRQ_STATUS`` in the same cycle as a new event leaves that event's bit set.
+cycle, the read returns the value from before the write.
 
 5.2 Staged and applied sets
 ---------------------------
@@ -205,12 +204,14 @@ The register map is as follows.
 ====== ==================== ====== ============ ========================================
 Offset Name                 Access Reset        Bits
 ====== ==================== ====== ============ ========================================
-0x00   ``ID``               RO     0x5A530101   block identifier and version
+0x00   ``ID``               RO     0x5A530102   block identifier and version
 0x04   ``CONTROL``          WO     0            [0] ``APPLY``, reads 0
 0x08   ``STATUS``           RO     --           [0] core in reset, [1] bundle in flight,
                                                 [2] report in progress
-0x0C   ``IRQ_STATUS``       W1C    0            [0] ``REPORT_DONE``, [1] ``BUNDLE_DROPPED``
-0x10   ``IRQ_ENABLE``       RW     0            [1:0]
+0x0C   ``IRQ_STATUS``       W1C    0            [0] ``REPORT_DONE``, [1] ``BUNDLE_DROPPED``,
+                                                [2] ``DROP_COUNT_FULL``
+0x10   ``IRQ_ENABLE``       RW     0            [2:0], one enable for each bit of
+                                                ``IRQ_STATUS``
 0x14   ``THRESHOLD``        staged 0x00100000   [31:0], unsigned
 0x18   ``PORT_MASK``        staged 0x00         [7:0], 1 masks port 1000 + ``p``
 0x1C   ``MAX_CANCEL``       staged 6            [2:0], 7 acts as 6
@@ -237,8 +238,11 @@ the ``clk`` domain. ``REPORT_COUNT`` wraps from 65535 to 0. ``DROP_COUNT``
 stops at 65535, so that many drops between two reads never read as none,
 and only ``rst_n`` clears it.
 
-``ID`` tells the releases apart, as the following table shows. Releases 1.0
-and 1.1 differ only in their layout.
+``ID`` tells the register files apart, as the following table shows.
+Releases 1.0 and 1.1 differ only in their layout, and so do releases 1.2
+and 1.3. Release 1.4 has two layouts. Layout B1 has the register file of
+release 1.2, in which ``IRQ_STATUS[2]`` and ``IRQ_ENABLE[2]`` read 0 and
+ignore writes, and layout F1 adds ``DROP_COUNT_FULL``.
 
 ======= ============ ==========================================================
 Release ``ID``       Register file
@@ -247,6 +251,9 @@ Release ``ID``       Register file
 1.1     0x5A530100   as release 1.0
 1.2     0x5A530101   ``DROP_COUNT`` stops at 65535, ``BUNDLE_DROPPED`` on
                      every drop
+1.3     0x5A530101   as release 1.2 (the 1.2 GHz grade)
+1.4 B1  0x5A530101   as release 1.2
+1.4 F1  0x5A530102   as release 1.2, with ``DROP_COUNT_FULL``
 ======= ============ ==========================================================
 
 5.4 Interrupts
@@ -255,14 +262,55 @@ Release ``ID``       Register file
 ``REPORT_DONE`` is set when ``REPORT_COUNT`` changes, as seen in the
 ``lite_clk`` domain. ``BUNDLE_DROPPED`` is set for every dropped bundle, at
 the ``lite_clk`` edge that first sees ``DROP_COUNT`` move, or would see it
-move once the count has stopped at 65535. Several events within one
-``lite_clk`` period set the bit once, and the counters give the number up to
-their limits. ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero.
-Neither reset sets a status bit. A count that changes while either domain is
-in reset sets no bit. Nor does a drop that is counted at the ``clk`` edge at
-which the core enters reset, or at a ``lite_clk`` edge one ``clk`` cycle
-before it, because the ``lite_clk`` edge that would see it already sees the
-core in reset. Releases 1.1 and 1.2 behave alike here.
+move once the count has stopped at 65535. ``DROP_COUNT_FULL`` is set at each
+``lite_clk`` edge that sets ``BUNDLE_DROPPED`` while ``DROP_COUNT``, as seen
+by that edge, is 65535. The drop that brings the count to 65535 sets it, and
+so does every later drop until ``rst_n`` clears the count. The host can
+therefore enable ``DROP_COUNT_FULL`` alone and read ``DROP_COUNT`` only once
+the count has stopped. Several events within one ``lite_clk`` period set a
+bit once, and the counters give the number up to their limits. ``irq`` is
+high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero.
+
+Neither reset sets a status bit. ``lite_rst_n`` clears ``IRQ_STATUS``,
+``IRQ_ENABLE`` and ``irq``, and ``rst_n`` leaves all three unchanged. The
+``lite_clk`` domain is in reset from the first ``lite_clk`` edge that samples
+``lite_rst_n`` low to the first edge that samples it high again, both
+included. It sees the core in reset at every ``lite_clk`` edge that comes
+one ``clk`` cycle after a ``clk`` edge that sampled ``rst_n`` low. A drop is
+seen at the first ``lite_clk`` edge after the ``clk`` edge that counts it, or
+would count it once the count has stopped.
+
+The following table gives the result of every case in which a drop, a clear
+(a write of 1 to a bit of ``IRQ_STATUS``) and either reset meet. It holds
+for ``BUNDLE_DROPPED`` and ``DROP_COUNT_FULL`` alike, and for
+``REPORT_DONE`` with a report in place of a drop.
+
+======================================== ======================================
+Case                                     Result
+======================================== ======================================
+Drop seen at the edge of a clear         The bit stays set.
+Drop seen, ``lite_clk`` domain in reset  No bit is set.
+Drop seen, core in reset                 No bit is set. This includes a drop
+                                         counted at the ``clk`` edge at which
+                                         the core enters reset, or at a
+                                         ``lite_clk`` edge one ``clk`` cycle
+                                         before it.
+Clear when ``lite_rst_n`` falls          The write gets no response, and the
+                                         reset clears every bit.
+Clear while the core is in reset         The bit is cleared, also at an edge
+                                         whose drop the core's reset hides.
+``lite_rst_n`` at a count of 65535       Bits and enables are cleared and the
+                                         count stays at 65535, so the next drop
+                                         seen sets ``BUNDLE_DROPPED`` and
+                                         ``DROP_COUNT_FULL`` again.
+``rst_n`` at a count of 65535            Bits and enables are kept and the
+                                         count returns to 0, so
+                                         ``DROP_COUNT_FULL`` is set again only
+                                         by the 65535th drop after the reset.
+======================================== ======================================
+
+Releases 1.1 to 1.4 handle ``REPORT_DONE`` and ``BUNDLE_DROPPED`` alike in
+these cases.
 
 6 Integration
 =============
