@@ -180,7 +180,7 @@ bench-runs:
 # Landing check
 # ------------------------------------------------------------------
 ci: model-check bench-runs place equivalence early check-floorplan check-floorplan-selftest eco-model-check eco-bench \
-    grade-ci pin-shapes-selftest
+    grade-ci pin-shapes-selftest metal-model-check metal-bench metal-equivalence
 
 # ------------------------------------------------------------------
 # Clock tree, routing and hand-off
@@ -196,6 +196,7 @@ include eco/eco.mk
 # Spare-cell base and metal-only fix of release 1.4
 # ------------------------------------------------------------------
 include metal/spare.mk
+include metal/metal.mk
 
 # ------------------------------------------------------------------
 # The 1.2 GHz grade
@@ -219,13 +220,15 @@ feed-points: build/zaniah/final.odb
 	DB=build/zaniah/final.odb POWER_TOML=signoff/zaniah.power.toml $(call LAYOUT_IN,build/zaniah,) scripts/feed_points.tcl
 
 # Release 1.1 first, then the ECO of release 1.2 on its layout, the
-# 1.2 GHz grade, and the spare-cell base on layout E1
+# 1.2 GHz grade, the spare-cell base on layout E1 and the metal-only
+# fix on the base
 signoff: views feed-points
 	$(SIGNOFF)
 	$(MAKE) checks checks-selftest
 	$(MAKE) eco-signoff
 	$(MAKE) grade-signoff pin-shapes-selftest
 	$(MAKE) spare-signoff
+	$(MAKE) metal-signoff
 
 # ------------------------------------------------------------------
 # Pictures

@@ -759,6 +759,21 @@ excepted, and requires that no cell of E1 moves or is removed.
 The spares are the one class of cells in B1 that serves no function of the
 release. Their count, area and leakage are given in the run record of B1.
 
+7.6 Fix F1
+----------
+
+Layout F1 is layout B1 with one change of the register file made from its
+spare cells in the metal layers alone. ``IRQ_STATUS[2]``
+(``DROP_COUNT_FULL``) is set at each ``lite_clk`` edge that sets
+``BUNDLE_DROPPED`` while ``DROP_COUNT``, as seen by that edge, is 65,535,
+``IRQ_ENABLE[2]`` enables it into ``irq``, and ``ID`` reads 0x5A530102
+(Zaniah-SIC Interface, sections 5.3 and 5.4). The new event is the drop
+event of release 1.2 ANDed with the full count, so it carries the same masks
+of either reset. The new status flop is clocked with ``irq_status_q[1]`` on
+``lite_clk`` and the new enable with ``irq_enable_q[1]`` behind the bank
+clock gate, and both join the ``lite_clk`` scan chain, which grows from 601
+to 603 flops. Every cell of B1, fill included, keeps its master and place.
+
 8 Size
 ======
 

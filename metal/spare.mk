@@ -96,3 +96,13 @@ spare-picture: $(SPARE_BUILD)/final.odb
 	  -rd labels=0 -rd box=0,0,216.432,144.18 -rd png=$(SPARE_BUILD)/pictures/spares.png -r scripts/eco_picture.py
 	klayout -zz -rd units=$(SPARE_BUILD)/pictures/units.tsv -rd cells=$(SPARE_BUILD)/reports/spare_cells.tsv \
 	  -rd labels=0 -rd box=$(SPARE_CLOSE_UP) -rd width=1200 -rd png=$(SPARE_BUILD)/pictures/spares_close_up.png -r scripts/eco_picture.py
+
+# On a fix, one input of the first used NOR2 is left open.
+.PHONY: check-spares-fix-selftest
+
+check-spares-fix-selftest:
+	@mkdir -p $(CHECKS)
+	nor=$$(grep -m1 -oE 'NOR2xp33_ASAP7_75t_R spare_\w+ \(\.A\(fix_' $(NETLIST) | cut -d' ' -f2); \
+	  test -n "$$nor" || { echo "FAIL check-spares-fix-selftest: no used NOR2 spare in $(NETLIST)"; exit 1; }; \
+	  perl -0pe "s/( $$nor \(\.A\([^)]*\)),\s*\.B\([^)]*\)/\1/" $(NETLIST) > $(CHECKS)/open_used_spare.v
+	$(call expect_failure,check-spares-fix-selftest,python3 scripts/check_spares.py fix $(CHECKS)/open_used_spare.v $(SETTINGS_zaniah_spare) $(CHECKS)/open_used_spare.tsv $(SPARE_LEFS),open)

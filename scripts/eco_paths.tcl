@@ -17,7 +17,8 @@ proc fail_check {message} {
 
 set mode   [environment MODE]
 set corner [environment CORNER]
-set sdc    constraints/$mode.sdc
+set sdc    [environment SDC]
+if {$sdc eq ""} { set sdc constraints/$mode.sdc }
 if {![file isfile $sdc]} { fail_check "no constraints for mode '$mode'" }
 if {$corner ni {SS FF}} { fail_check "corner '$corner' is neither SS nor FF" }
 
@@ -38,8 +39,8 @@ foreach file [list $database $spef $cells] {
 }
 read_db $database
 set ::clock_tree_built 1
-read_sdc $sdc
 read_spef $spef
+read_sdc $sdc
 
 # ------------------------------------------------------------------
 # Paths through each added cell
@@ -48,6 +49,7 @@ set kind  [expr {$corner eq "SS" ? "max" : "min"}]
 set check [expr {$corner eq "SS" ? "setup" : "hold"}]
 set channel [open $cells]
 set count 0
+set failed ""
 foreach line [split [string trim [read $channel]] \n] {
   set name [lindex [split $line \t] 0]
   set pins [get_pins -quiet [string map {\\ {}} $name]/*]
@@ -61,6 +63,7 @@ foreach line [split [string trim [read $channel]] \n] {
   set path [lindex $paths 0]
   puts [format "FIGURE eco_path %-5s %-5s %-42s %8.1f ps  %s to %s" $mode $check $name [get_property $path slack] \
           [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  if {[get_property $path slack] < 0} { set failed "$name" }
   set inputs [expr {[string match SDF* [get_property [get_cells [string map {\\ {}} $name]] ref_name]] ? {D SI} : {}}]
   foreach input $inputs {
     set pin [get_pins -quiet [string map {\\ {}} $name]/$input]
@@ -69,8 +72,10 @@ foreach line [split [string trim [read $channel]] \n] {
     if {$path eq ""} { fail_check "no $check path to $name/$input" }
     puts [format "FIGURE eco_path %-5s %-5s %-42s %8.1f ps  %s to %s" $mode $check "$name/$input" [get_property $path slack] \
             [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    if {[get_property $path slack] < 0} { set failed "$name/$input" }
   }
   incr count
 }
 close $channel
+if {$failed ne ""} { fail_check "$check slack below 0 through $failed, $mode mode, $corner" }
 puts "PASS eco-paths: $count cells, $mode mode, $corner"
