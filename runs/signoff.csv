@@ -50,6 +50,23 @@ zaniah_eco,setup_slack_ns,0.014283
 zaniah_eco,synth_cells,47781
 zaniah_eco,timed_endpoints,58267
 zaniah_eco,wire_length_um,426999
+zaniah_metal,bench_bundle_cycles,1536
+zaniah_metal,bench_cancel_latency_cycles,20
+zaniah_metal,bench_cycles,12927
+zaniah_metal,bench_decision_latency_cycles,8
+zaniah_metal,cell_area_um2,8637.86
+zaniah_metal,core_area_um2,29666
+zaniah_metal,die_area_um2,31205.2
+zaniah_metal,excepted_endpoints,0
+zaniah_metal,exceptions,1
+zaniah_metal,hold_slack_ns,0.003006
+zaniah_metal,logic_power_mw,19.3052
+zaniah_metal,period_ns,0.888889
+zaniah_metal,power_mw,40.3819
+zaniah_metal,setup_slack_ns,0.01418
+zaniah_metal,synth_cells,47670
+zaniah_metal,timed_endpoints,58277
+zaniah_metal,wire_length_um,427785
 zaniah_spare,bench_bundle_cycles,1536
 zaniah_spare,bench_cancel_latency_cycles,20
 zaniah_spare,bench_cycles,12927
