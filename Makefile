@@ -221,7 +221,10 @@ feed-points: build/zaniah/final.odb
 
 # Release 1.1 first, then the ECO of release 1.2 on its layout, the
 # 1.2 GHz grade, the spare-cell base on layout E1 and the metal-only
-# fix on the base
+# fix on the base. RELEASE=--release judges the base and the fix by
+# the release bars.
+RELEASE ?=
+
 signoff: views feed-points
 	$(SIGNOFF)
 	$(MAKE) checks checks-selftest

@@ -61,7 +61,7 @@ metal-equivalence: $(METAL_BUILD)/synth/zaniah.v
 # The start is the base's routed database, which stays in its own
 # folder. Cells, places and fill are kept; only connections and wires
 # change.
-METAL_SIGNOFF = signoff run signoff/zaniah_metal.toml
+METAL_SIGNOFF = signoff run signoff/zaniah_metal.toml $(RELEASE)
 METAL_MAKE    = $(MAKE) --no-print-directory BUILD=$(METAL_BUILD)
 
 .PHONY: metal metal-views metal-checks metal-signoff
@@ -107,7 +107,7 @@ metal-model-check: $(METAL_SRC)/design.json
 	cd $(METAL_SRC) && python3 model/test_model.py && python3 model/gen_cases.py --check
 
 metal-bench: $(METAL_SRC)/design.json
-	$(METAL_SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/metal_bench -j $(THREADS)
+	signoff run signoff/zaniah_metal.toml --only lock,design,bench,mutants,coverage --out build/signoff/metal_bench -j $(THREADS)
 
 # The register file with the used spares named
 METAL_CLOSE_UP = 56,0,100,40

@@ -5,7 +5,7 @@
 
 SPARE_BUILD   = build/zaniah_spare
 SPARE_MAKE    = $(MAKE) --no-print-directory BUILD=$(SPARE_BUILD)
-SPARE_SIGNOFF = signoff run signoff/zaniah_spare.toml
+SPARE_SIGNOFF = signoff run signoff/zaniah_spare.toml $(RELEASE)
 
 SDC_zaniah_spare      = constraints/func.sdc
 SETTINGS_zaniah_spare = flow/settings_spare.tcl
