@@ -522,36 +522,141 @@ GR-18 none found Logic power and IR drop at the       none needed               
                  against 3%
 ===== ========== ==================================== ====================================== ====================================
 
-The following table gives the findings of the request for the grade, each of
-which is fixed in the request text. Sign-off run S16 on layout G8 covers
-SG-1 to SG-5: setup holds on every port path (``rst_n`` +34.3 ps at SS in run
-C5), frozen passed, the grade's own power goals passed with 22.47 mW of
-SRAMs, and the verdict is SIGNOFF PASS. The chain table and scan-shift run of
-C5 cover SG-6, and S15 and S17 cover SG-7.
+The following table gives the findings of the request for the grade, each
+with the fix that the request text made.
+
+===== ========== ==================================== ====================================== ====================================
+ID    Severity   Failing case                         Fix                                    Cover
+===== ========== ==================================== ====================================== ====================================
+SG-1  serious    ``rst_n`` at a budget of 444 ps has  The grade gives ``rst_n`` and the scan the grade's setup slack on the
+                 -19 ps at 833 ps on the path of E1,  ports 417 ps, half the period, so the  ``rst_n`` port path (+34.3 ps at SS,
+                 whose pin and port registers are     block and its parent share it evenly   C5)
+                 fixed                                (``constraints/func_1200.sdc``)
+SG-2  serious    The pin placer places from the       Pins are placed from a table of E1's   the frozen check of the grade's
+                 netlist, so a new synthesis moves    pin shapes (``flow/pins_e1.tsv``,      configuration (S16)
+                 the pins and the drop-in frozen      written by ``scripts/pin_shapes.py``
+                 check fails                          from E1's final DEF), not by the pin
+                                                      placer
+SG-3  serious    The power goal (40.4 mW) and the     The grade has goals of its own: logic  the grade's power check and goals
+                 leakage goal (0.796 mW) of the 1.125 power at the 1.125 GHz grade's energy  (S16)
+                 GHz grade cannot hold at 1.2 GHz     per cycle (22.36 mW), SRAM power at
+                                                      its energy per access, and leakage
+                                                      recorded, not bound
+SG-4  serious    A listed miss gives SIGNOFF OPEN,    Only SIGNOFF PASS releases the grade,  the grade's verdict as the README
+                 which ``--release`` refuses          and a target missed after three        states it (S16, S18)
+                                                      attempts would keep it out of the
+                                                      release with the README saying so
+SG-5  minor      A fixed addition of 0.35 mW for each Each SRAM of the grade adds 0.38 mW to macro_power_mw goal (S16: 22.47 mW)
+                 SRAM leaves the SRAMs at 22.29 mW    its view (``macro_mw``)
+                 against 22.4 mW
+SG-6  minor      706 cycles leave room for 7 more     The grade keeps a full load of 706     the chain table and the scan shift
+                 ``clk`` flops                        cycles and has a chain table of its    simulation (C5)
+                                                      own
+SG-7  minor      The new lock makes the earlier       The README states that the earlier     the whole sign-off of the ECO
+                 release commits fail the lock check, release commits fail the new lock, and configuration (S15, S17)
+                 and the bench of ded8e26 has had no  the ECO configuration had a whole
+                 gate-level run                       sign-off with the bench of ded8e26
+                                                      first
+===== ========== ==================================== ====================================== ====================================
+
+8 Release 1.4 review
+====================
+
+Release 1.4 adds spare cells to layout E1 (layout B1) and makes a change of
+the register file from them in the metal layers alone (layout F1). The
+request was reviewed by working cases through it before it was filed, and the
+following table gives its findings, each with the fix that the request text
+made.
+
+===== ========== ==================================== ====================================== ====================================
+ID    Severity   Failing case                         Fix                                    Cover
+===== ========== ==================================== ====================================== ====================================
+SP-1  serious    About 120 spare flops on no chain    The scan-shift check leaves out        scan-shift on B1 (C6) and F1 (C7),
+                 make the own scan-shift check fail   exactly the spare flops whose clock    and its self-test with a clocked
+                 on B1 and F1 ("chains hold 11,184 of pin is still tied, and fails on any    spare flop off its chain
+                 11,304 scan flops")                  other flop with a tied clock; a used
+                                                      spare flop left off its chain still
+                                                      fails it
+SP-2  serious    A used spare flop joined to chain 15 Each used spare flop takes the scan-   F1's scan-shift simulation through
+                 by SI and QN alone keeps SE tied     enable net of its next flop in the     chain 15 (C7)
+                 low, so shift loads its functional   chain as well as the hop's scan input
+                 input; equivalence holds ``scan_en``
+                 at 0 and cannot see it
+SP-3  serious    The lane fences are exclusive        A spare inside an exclusive region     B1's spare table (S19: no region in
+                 regions, so the legalizer moves      joins the region's group before        E1, farthest cell 3.62 um after
+                 ungrouped spares out of them, up to  legalization, and the 5 um rule is     legalization)
+                 135 um, after the 5 um rule was      measured after legalization
+                 applied
+SP-4  serious    The drop event and full-count test   The ECO finds every net by register    F1's ECO log and its sign-off equiv
+                 on B1 are cells of the release 1.2   names and fan-in and fan-out queries   and rtl (S20)
+                 ECO, and a new synthesis names its   on B1
+                 gate nets ``_NNNN_``, so a lookup by
+                 the patched netlist's names finds
+                 nothing or the wrong net
+SP-5  serious    A ``nets_rerouted`` goal of "the tie The spare plan states 500 nets before  B1's ``nets_rerouted`` goal (S19:
+                 nets plus the nets that the router   the ECO runs, and B1's goal is 500 or  160)
+                 names" has no number, so it cannot   fewer
+                 fail
+SP-6  minor      171 um2 is above 2% of 8,532 um2     The budget is 43 to 170 um2            B1's spare area in its record
+                                                                                             (105.63 um2)
+SP-7  minor      "B1's power" read as B1's measured   F1's goals are the bounds of B1: 40.4  F1's power goals (S20)
+                 figure cannot pass on F1, whose used mW, 20.96 mW of logic, 0.796 mW of
+                 spare flops add clock power          leakage and 8,711 um2
+===== ========== ==================================== ====================================== ====================================
+
+The plan of F1's ECO (the netlist edits of the fix's README) was checked
+before the ECO script was written, apart from the plan's author, by working
+concrete cases through it. The queries, the polarity of every net and the
+function of every gate were checked against B1's netlist, and the new logic
+was proved equal to the patched RTL by a SAT run over the register cones and
+compared with it in a gate-level run of 20,000 ``lite_clk`` cycles, in which
+seven mutants of the plan's gates failed. No case gave a wrong result. The
+following table gives the weaker points that were found, with the fix or
+action and the run that covers each.
 
 ===== ========== ==================================== ====================================== ====================================
 ID    Severity   Failing case                         Fix or action                          Cover
 ===== ========== ==================================== ====================================== ====================================
-SG-1  serious    ``rst_n`` at a budget of 444 ps has  Fixed in the request text              the grade's setup slack on the
-                 -19 ps at 833 ps on the path of E1,                                         ``rst_n`` port path
-                 whose pin and port registers are
-                 fixed
-SG-2  serious    The pin placer places from the       Fixed in the request text              the frozen check of the grade's
-                 netlist, so a new synthesis moves                                           configuration
-                 the pins and the drop-in frozen
-                 check fails
-SG-3  serious    The power goal (40.4 mW) and the     Fixed in the request text              the grade's power check and goals
-                 leakage goal (0.796 mW) of the 1.125
-                 GHz grade cannot hold at 1.2 GHz
-SG-4  serious    A listed miss gives SIGNOFF OPEN,    Fixed in the request text              the grade's verdict as the README
-                 which ``--release`` refuses                                                 states it
-SG-5  minor      A fixed addition of 0.35 mW for each Fixed in the request text              macro_power_mw goal
-                 SRAM leaves the SRAMs at 22.29 mW
-                 against 22.4 mW
-SG-6  minor      706 cycles leave room for 7 more     Fixed in the request text              the chain table and the scan shift
-                 ``clk`` flops                                                               simulation
-SG-7  minor      The new lock makes the earlier       Fixed in the request text              the whole sign-off of the ECO
-                 release commits fail the lock check,                                        configuration in ``make signoff``
-                 and the bench of ded8e26 has had no
-                 gate-level run
+MR-1  minor      Both new flops can pick the same     Each flop is placed into the chain as  F1's scan-shift check and chain
+                 least-detour hop, so one reaches no  the one before left it                 comparison (C7: chain 15 holds 603
+                 chain and the scan-shift check fails                                        flops)
+                 with 11,185 of 11,186 flops
+MR-2  minor      Spares picked nearest to the         Each gate takes the spare nearest to   slack through every used spare (C7)
+                 centroid of whole nets lie far from  the cell ahead of the register that it
+                 the logic: ``~core_in_reset`` spans  serves
+                 20 um, which took the setup slack at
+                 ``irq_q`` from 190.1 to 91.9 ps in
+                 the estimate
+MR-3  minor      The plan's route steps leave out the The script runs them as                F1's route log and its routing check
+                 full global route and the layer      ``flow/spare_eco.tcl`` does            (S20)
+                 settings ahead of the incremental
+                 route that the other ECO scripts run
+MR-4  minor      The two clock leaves that take the   Accepted: every endpoint is timed in   F1's endpoint comparison and hold at
+                 new flops lose their wires and are   both modes at SS and FF after routing, FF in both modes (S20)
+                 routed again, which moves the skew   and the flow stops on an endpoint
+                 of their sinks, and B1's scan hops   taken below its limit
+                 hold by about 3 ps at FF
+MR-5  minor      A hop of least detour can join two   The hop is taken among those whose     hold through the new scan inputs in
+                 flops on different clock leaves,     next flop shares the new flop's clock  shift at FF (C7)
+                 whose hold then rests on the skew    net first
+                 between gated and ungated leaves
+MR-6  minor      The equivalence and rtl checks must  Spare names are kept, and equiv and    early run of equiv, rtl, frozen and
+                 pair ``spare_g66_sdf1`` with         rtl were run on F1 before the whole    structure (passed), and S20
+                 ``irq_status_q[2]``, which was not   sign-off
+                 run; renaming the spares would break
+                 the spare check and the base layers
+MR-7  minor      The fix drains the groups nearest    Accepted and recorded; groups 10 um    F1's spare table in its record
+                 the register file: two groups keep   away keep their cells
+                 no NOR2, inverter, AO21 or OA21
+MR-8  minor      The spare check in fix mode does not The check fails on both, with a self-  check-spares and its fix self-test
+                 see a used spare with an open input, test of the first                      (C7)
+                 or a tie cell left with no load
+MR-9  none       The plan calls the reset term "the   The wording was corrected in the fix's none needed
+                 sync lite reset"; it is the slave    netlist notes
+                 reset, ``~(lite_reset |
+                 ~lite_rst_n)``
+MR-10 none       A ``rst_n`` pulse of one ``clk``     None: ``rst_n`` must stay low for 8    none needed
+                 cycle sets ``BUNDLE_DROPPED`` with   ``clk`` cycles (Zaniah-SIC
+                 no drop, in release 1.2 already      Specification, section 6.2), and
+                                                      longer pulses were clean
 ===== ========== ==================================== ====================================== ====================================

@@ -182,3 +182,30 @@ R13            -5.64 ps     +3.11 ps     -1.44 ps     -1.23 ps
 The worst setup differences of the grade are those of ``m_axis_tready`` at SS
 and ``s_axil_wready`` at FF. The scan chains of the netlist differ from those
 of E1 and are given in the Zaniah-SIC Integration Notes, section 9.5.
+
+7 Release 1.4 views
+===================
+
+``make spare-views`` and ``make metal-views`` build the views of layouts B1
+and F1 under ``build/zaniah_spare/views/`` and ``build/zaniah_metal/views/``,
+with the names, contents and checks of section 1. The netlist of B1's views
+holds the 897 spare cells, and that of F1 the 19 spares that the fix uses.
+The reference netlist of B1's equivalence check is that of E1, and F1's is
+the fix's patched RTL synthesized with the release's script,
+``build/zaniah_metal/synth/zaniah.v``. The view check passed on both
+abstracts, whose 409 pins match the DEF, and on all four models. The
+following table gives the worst differences, model less block, beside those
+of R13.
+
+============== ============ ============ ============ ============
+Layout         SS setup     SS hold      FF setup     FF hold
+============== ============ ============ ============ ============
+R13            -5.64 ps     +3.11 ps     -1.44 ps     -1.23 ps
+B1             -5.64 ps     +3.10 ps     -1.44 ps     -1.22 ps
+F1             -5.74 ps     +3.18 ps     -1.44 ps     -1.19 ps
+============== ============ ============ ============ ============
+
+Both layouts keep the tree, the stage use and the register fanout of E1. The
+Vt mix, utilization and crossing skew of each are given in its run record.
+F1's chain 15 holds 603 flip-flops (Zaniah-SIC Integration Notes, section
+10.3).

@@ -40,7 +40,7 @@ Seventeen cells are added beside the drop count and the register file, among
 them two flip-flops on two scan chains (section 5). The views of E1 lie under
 ``build/zaniah_eco/views/`` with the same names as those of R13 (Zaniah-SIC
 Hand-off Record, section 5), and the figures of this document hold for E1
-where section 10 does not say otherwise.
+where section 11 does not say otherwise.
 
 The 1.2 GHz grade lays out the RTL of release 1.2 anew with ``clk`` at
 1.2 GHz and ``lite_clk`` at 600 MHz. It keeps the outline, ports, pin shapes
@@ -48,6 +48,9 @@ and pin order of E1, so it drops into the same place in the modem, and its
 function, registers and ``ID`` are those of release 1.2. Its clocks, timing
 models, netlist, scan chains and power differ, as section 9 gives. Elsewhere
 this document describes the 1.125 GHz grade, R13 and E1.
+
+Release 1.4 adds spare cells to E1 (layout B1) and makes a new interrupt
+from them in the metal layers alone (layout F1), as section 10 gives.
 
 2 Pins
 ======
@@ -636,7 +639,54 @@ clock at every corner of the functional mode, so the budgets can be used as
 described in section 8.2. The grade holds 55,007 standard cells with
 8,864.7 um2 of cell area, against 52,170 and 8,532 um2 for E1 (S11).
 
-10 Open items
+10 Release 1.4
+==============
+
+10.1 Layouts
+------------
+
+Release 1.4 holds two layouts of the 1.125 GHz grade. Layout B1 is layout E1
+with 69 groups of spare cells in its free sites, the function, ports, pins,
+pin order and outline of E1, and ``ID`` 0x5A530101. Layout F1 is B1 with the
+``DROP_COUNT_FULL`` interrupt made from 19 of those spares in the metal
+layers alone, and ``ID`` 0x5A530102 (Zaniah-SIC Interface, sections 5.3 and
+5.4). F1 keeps every cell of B1, fill included, in its place, so a parent
+that holds B1 takes F1 by a change of its metal masks. The 1.2 GHz grade
+carries neither the spares nor the fix.
+
+The spares are tied off and drive nothing. Their clocks are tied low, so they
+add no clock load, and at TT they leak 0.1 uW in all (Zaniah-SIC Runs, record
+of B1). A parent must not connect to them.
+
+10.2 Views
+----------
+
+Each layout has views of its own, with the names, contents and checks of the
+other layouts (``make spare-views`` and ``make metal-views``). Their timing
+models differ from those of E1 by less than 0.2 ps at any port, and F1's
+interrupt output ``irq`` keeps its register, so its port budget is unchanged.
+
+10.3 Scan chains
+----------------
+
+B1 keeps the chains of E1, with the spare flops on none of them. F1 adds the
+two new flops to chain 15, the ``lite_clk`` chain, each followed by an
+inverter, so the chain keeps its polarity. ``IRQ_STATUS[2]`` lies between
+``staged_coefficient_q[0][4]`` and ``drop_seen_q[6]``, and ``IRQ_ENABLE[2]``
+between ``staged_port_mask_q[2]`` and ``staged_threshold_q[1]``. The
+following table gives the chains of F1, traced from its final netlist. The
+chains hold 11,186 flip-flops, and a full load still takes 706 shift cycles.
+
+================================= ============ =========== ==============
+Chains (F1)                       Clock        Flip-flops  Polarity
+================================= ============ =========== ==============
+0, 1, 3, 8, 10, 11, 13            ``clk``      705 each    inverting
+5, 6                              ``clk``      706 each    inverting
+2, 4, 7, 9, 12, 14                ``clk``      706 each    not inverting
+15                                ``lite_clk`` 603         inverting
+================================= ============ =========== ==============
+
+11 Open items
 =============
 
 Sign-off run S8 passed every check that applies to the block, and the

@@ -42,6 +42,7 @@ G6    4531794    2     detailed route    +24.6  0     +3.1   2        0     --
 G7    --         2     ECO on G6         +9.8   0     +7.6   --       0     --
 G8    25ab526    2     ECO on G6         +9.8   0     +7.6   2        0     17,292
 B1    c365167    2     spares on E1      +9.3   0     +0.0   --       0     17,065
+F1    23bea1d    2     metal ECO on B1   +9.3   0     +0.0   --       0     17,065
 ===== ========== ===== ================= ====== ===== ====== ======== ===== ========
 
 2 Records
@@ -81,13 +82,16 @@ B1    c365167    2     spares on E1      +9.3   0     +0.0   --       0     17,0
 - b1_spare_base.rst: the spare-cell base B1 on layout E1 (groups placed and
   dropped, spares by type, figures against E1), sign-off run S19 and own
   checks C6.
+- f1_metal_fix.rst: the metal-only fix F1 on B1 (the mapping cell by cell,
+  nets rerouted, the new paths' slack, figures against B1), sign-off run S20
+  and own checks C7.
 
 Sign-off runs S1 to S5 read the layouts R4 to R8 in turn, S6 and S7 the
 clean rebuild of R8, S8 the layout R13, S9 and S10 the clean rebuild
 of R13, S11 the ECO layout E1, and S12 and S13 the clean rebuild of R13 and
 E1. S15 read E1 with the later bench patch, S16 the grade's layout G8, and
 S17 and S18 the clean rebuild of R13, E1 and G8 for release 1.3. S19 read
-the spare-cell base B1.
+the spare-cell base B1 and S20 the fix F1.
 WNS, hold and overflow of R7 to R13 are the flow's own figures after
 detailed routing and at global route (edges one track over), and the
 sign-off figures are in the records. From R9 on, the WNS is read before the
@@ -101,9 +105,9 @@ G1 to G5 differ in their synthesis settings only, and their WNS is read
 after detailed placement. G4 to G8 give the flow's figures after detailed
 routing and before the threshold swap, and G7 and G8 after their ECO on the
 flow's own extraction. G6 to G8 have 2 global-route edges over capacity. The
-area of G8 is the sign-off's cell area with the SRAMs. B1 gives the flow's
-figures after its ECO on its own extraction, equal to E1's, and the
-sign-off's cell area with the SRAMs.
+area of G8 is the sign-off's cell area with the SRAMs. B1 and F1 give the
+flow's figures after their ECO on its own extraction, equal to E1's, and
+the sign-off's cell area with the SRAMs.
 runs/signoff.csv holds the figures that the last recorded runs wrote: S8
-for ``zaniah``, S11 for ``zaniah_eco``, S16 for ``zaniah_1200`` and S19 for
-``zaniah_spare``.
+for ``zaniah``, S11 for ``zaniah_eco``, S16 for ``zaniah_1200``, S19 for
+``zaniah_spare`` and S20 for ``zaniah_metal``.
