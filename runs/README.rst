@@ -91,7 +91,8 @@ clean rebuild of R8, S8 the layout R13, S9 and S10 the clean rebuild
 of R13, S11 the ECO layout E1, and S12 and S13 the clean rebuild of R13 and
 E1. S15 read E1 with the later bench patch, S16 the grade's layout G8, and
 S17 and S18 the clean rebuild of R13, E1 and G8 for release 1.3. S19 read
-the spare-cell base B1 and S20 the fix F1.
+the spare-cell base B1 and S20 the fix F1. S21 is the clean rebuild of all
+five layouts for release 1.4, with the release bars on B1 and F1.
 WNS, hold and overflow of R7 to R13 are the flow's own figures after
 detailed routing and at global route (edges one track over), and the
 sign-off figures are in the records. From R9 on, the WNS is read before the

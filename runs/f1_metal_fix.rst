@@ -127,7 +127,8 @@ the 19 new ``fix_*`` nets, the 4 tie nets of the groups that gave spares
 (g62, g63, g65 and g66), both clock leaves that took a new flop, and 21 nets
 of B1 that gained or lost a load (the drop event, the resets, the clear, the
 write enables, the full-count term, the read selects, the old D terms, the
-scan hops and scan enables, and the identifier's terms). The router moved no other net, and it ended with no marker.
+scan hops and scan enables, and the identifier's terms). The router moved no other net, named no net unreachable, so no further net
+lost its wires, and ended with no marker.
 
 4 New paths
 ===========
@@ -220,7 +221,27 @@ the register file.
 
 .. image:: images/f1_metal_close_up.png
 
-7 Failed or unchecked
+7 Clean rebuild
+===============
+
+Run S21 was ``make signoff RELEASE=--release`` from a clean checkout of
+100efe8 with an empty build folder, and took 140 minutes. It rebuilt R13, E1
+and G8 with final DEFs and netlists equal byte for byte to those of release
+1.3's clean rebuild (S17), and B1 and F1 equal byte for byte to the layouts
+of S19 and S20. The following table gives its verdicts. Every own check and
+self-test of the five layouts passed.
+
+======================= ======================================================
+Configuration           S21
+======================= ======================================================
+``zaniah`` (R13)        SIGNOFF PASS, 29 checks
+``zaniah_eco`` (E1)     SIGNOFF PASS, 30 checks
+``zaniah_1200`` (G8)    SIGNOFF PASS, 30 checks
+``zaniah_spare`` (B1)   SIGNOFF PASS, 30 checks, ``--release``, release true
+``zaniah_metal`` (F1)   SIGNOFF PASS, 30 checks, ``--release``, release true
+======================= ======================================================
+
+8 Failed or unchecked
 =====================
 
 - The two groups nearest the flops gave most of their gates (rows MR-7 of
@@ -235,5 +256,8 @@ the register file.
   measurement on F1's RTL, and checks no drop against both resets at once
   (``tb/README.rst`` of the patched copy). No drawn mutant fell in the new
   logic, so the mutant score says nothing of it.
+- The ECO script has no step that takes the wires off a net that the
+  detailed router names unreachable and routes it again. None was named,
+  and any router marker stops the stage.
 - The equivalence proof holds ``scan_en`` at 0. The scan enable of the new
   flops rests on the scan-shift simulation.
