@@ -6,6 +6,10 @@
 THREADS   ?= 8
 BUILD     ?= build/zaniah
 
+# Parallel simulations of the bench runs and mutants; they do not
+# change any result.
+BENCH_JOBS ?= 12
+
 # The layout scripts read the ASAP7 platform from the flow's folder.
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -174,12 +178,12 @@ bench:
 # Release 1.1's RTL and bench are frozen, so the landing check runs its
 # bench without mutants and coverage, which the whole sign-off keeps.
 bench-runs:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench -j $(THREADS)
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench -j $(BENCH_JOBS)
 
 # ------------------------------------------------------------------
 # Landing check
 # ------------------------------------------------------------------
-ci: model-check bench-runs place equivalence early check-floorplan check-floorplan-selftest eco-model-check eco-bench \
+ci: model-check bench-runs place equivalence early check-floorplan check-floorplan-selftest eco-model-check eco-bench-runs \
     grade-ci pin-shapes-selftest metal-model-check metal-bench metal-equivalence
 
 # ------------------------------------------------------------------

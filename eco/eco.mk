@@ -120,13 +120,18 @@ eco-signoff: eco-views
 # ------------------------------------------------------------------
 # Model and bench of the patched copy
 # ------------------------------------------------------------------
-.PHONY: eco-model-check eco-bench
+.PHONY: eco-model-check eco-bench eco-bench-runs
 
 eco-model-check: $(ECO_SRC)/design.json
 	cd $(ECO_SRC) && python3 model/test_model.py && python3 model/gen_cases.py --check
 
 eco-bench: $(ECO_SRC)/design.json
 	$(ECO_SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/eco_bench -j $(THREADS)
+
+# Release 1.2's patches are frozen, so the landing check runs the copy's
+# bench alone; its whole sign-off keeps the mutants and coverage.
+eco-bench-runs: $(ECO_SRC)/design.json
+	$(ECO_SIGNOFF) --only lock,design,bench --out build/signoff/eco_bench -j $(BENCH_JOBS)
 
 # ------------------------------------------------------------------
 # Picture

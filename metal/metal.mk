@@ -107,7 +107,7 @@ metal-model-check: $(METAL_SRC)/design.json
 	cd $(METAL_SRC) && python3 model/test_model.py && python3 model/gen_cases.py --check
 
 metal-bench: $(METAL_SRC)/design.json
-	signoff run signoff/zaniah_metal.toml --only lock,design,bench,mutants,coverage --out build/signoff/metal_bench -j $(THREADS)
+	signoff run signoff/zaniah_metal.toml --only lock,design,bench,mutants,coverage --out build/signoff/metal_bench -j $(BENCH_JOBS)
 
 # The register file with the used spares named
 METAL_CLOSE_UP = 56,0,100,40
