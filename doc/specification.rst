@@ -19,7 +19,8 @@ per antenna.
 
 The block is one flat ASAP7 macro, ``zaniah``, with a core clock ``clk`` of
 1.125 GHz, a synchronous AXI4-Lite clock ``lite_clk`` of 562.5 MHz, six
-256 x 128 single-port SRAMs and four antenna lanes. Ports, the register map
+256 x 128 single-port SRAMs and two antenna lanes (``LANES`` = 2), each of
+which serves two of the four antennas (section 5.3). Ports, the register map
 and the report format are given in the Zaniah-SIC Interface, section 2 to 5.
 The Python reference model defines every result bit-exactly.
 
@@ -276,7 +277,8 @@ estimate:
 ------------
 
 The following table gives the worst-case cycles of one bundle with six
-detections and ``m_axis_tready`` held high, for four lanes.
+detections and ``m_axis_tready`` held high. Both lane counts of section 5.3
+keep the element rate, so the table holds for the built ``LANES`` = 2.
 
 ============================================== ===========
 Step                                           Cycles
@@ -579,7 +581,7 @@ and is not used, for the reasons in the run record of the power recovery.
 The clock tree is built with LVT buffers from BUFx4 to BUFx12f, sized by
 their loads against a slew of 60 ps, and BUFx6f to BUFx16f at the roots.
 
-The chosen-port, cover-code and coefficient registers drive all four lanes,
+The chosen-port, cover-code and coefficient registers drive both lanes,
 and their loads lie on both sides of the keep-out. They are cloned from
 placed timing until none drives more than 23 functional sinks, before scan
 stitching, so that with the next scan input on the same net none drives more
