@@ -3,10 +3,11 @@
 # check_floorplan.py
 # Floorplan and scan targets of a placed zaniah
 # ------------------------------------------------------------------
-"""Usage: check_floorplan.py PLACED.def
+"""Usage: check_floorplan.py [--floorplan FLOORPLAN.def] PLACED.def
 
-The floorplan DEF of the same run (1_floorplan.def beside it) gives
-the utilization, and flow/settings.tcl gives the flow's settings.
+The floorplan DEF of the same run (1_floorplan.def beside it unless
+named) gives the utilization, and flow/settings.tcl, with the grade's
+settings of GRADE_SETTINGS, gives the outline and the flow's settings.
 """
 
 import os
@@ -15,11 +16,10 @@ import subprocess
 import sys
 from collections import defaultdict
 
-# The outline was fixed at RTL freeze, from 54% of the core for the
-# frozen netlist. Later netlists may fill less of it, never more than
-# 55%.
-OUTLINE = (216.432, 144.180)
-MAX_UTILIZATION = 55.0
+# The outline of release 1 was fixed at RTL freeze, from 54% of the
+# core for the frozen netlist. Later netlists may fill less of it,
+# never more than 55%, unless the settings give their own bound.
+DEFAULT_MAX_UTILIZATION = 55.0
 ASPECT = (1.5, 0.01)
 MONITOR_SIZE = 15.0
 MONITOR_BLOCKAGE = 19.0
@@ -28,7 +28,10 @@ ESCAPE_CHANNEL = 8.0
 CHAINS = 16
 TOP_LAYER = 7
 SETTINGS = ["tech_lef", "cell_lefs", "macros_west", "macros_east", "pins_west", "pins_east",
-            "signal_layers", "clock_layers", "scan_lite_chain", "macro_step_y"]
+            "signal_layers", "clock_layers", "scan_lite_chain", "macro_step_y",
+            "outline_width", "outline_height"]
+OPTIONAL_SETTINGS = ["floorplan_max_utilization"]
+TIES = re.compile(r"^TIE(HI|LO)")
 
 failures = []
 
@@ -46,10 +49,25 @@ def note(message):
 # Reading
 # ------------------------------------------------------------------
 def read_settings():
-    script = "set ::env(BUILD_DIR) {}\nset ::env(THREADS) 1\nsource flow/settings.tcl\n"
+    # tclsh carries on past an error in a script read from its input,
+    # so any message on stderr fails the check as well.
+    script = "set ::env(BUILD_DIR) {}\nset ::env(THREADS) 1\n"
+    script += "if {[catch {source flow/settings.tcl} message]} {puts stderr $message; exit 1}\n"
     script += "".join(f'puts "{name}\\t[set {name}]"\n' for name in SETTINGS)
-    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
-    return dict(line.split("\t", 1) for line in result.stdout.splitlines())
+    script += "".join(f'if {{[info exists {name}]}} {{puts "{name}\\t[set {name}]"}}\n' for name in OPTIONAL_SETTINGS)
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, env=os.environ)
+    if result.returncode != 0 or result.stderr:
+        sys.exit(f"check_floorplan: flow/settings.tcl (GRADE_SETTINGS={os.environ.get('GRADE_SETTINGS', '')}) "
+                 f"failed\n{result.stderr}")
+    settings = {}
+    for line in result.stdout.splitlines():
+        if "\t" not in line:
+            sys.exit(f"check_floorplan: unexpected line from the settings: {line}")
+        name, value = line.split("\t", 1)
+        settings[name] = value
+    settings["outline"] = (float(settings["outline_width"]), float(settings["outline_height"]))
+    settings["max_utilization"] = float(settings.get("floorplan_max_utilization", DEFAULT_MAX_UTILIZATION))
+    return settings
 
 
 def read_lef_sizes(paths):
@@ -63,6 +81,23 @@ def read_lef_sizes(paths):
             elif words[:1] == ["SIZE"] and name:
                 sizes[name] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def read_lef_outputs(paths):
+    outputs = {}
+    for path in paths:
+        name = None
+        pin = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                name = words[1]
+                outputs[name] = set()
+            elif words[:1] == ["PIN"] and name:
+                pin = words[1]
+            elif words[:2] == ["DIRECTION", "OUTPUT"] and name and pin:
+                outputs[name].add(pin)
+    return outputs
 
 
 def statements(path, section):
@@ -177,20 +212,22 @@ def area(sizes, components, keep):
 # ------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------
-def check_outline(design, floorplan, sizes):
+def check_outline(design, floorplan, sizes, settings):
     rows = design["rows"]
     core = (rows[2] - rows[0]) * (rows[3] - rows[1] + 0.27)
     cells = area(sizes, floorplan["components"], lambda m: not m.startswith("TAPCELL") and not m.startswith("fakeram"))
     macros = area(sizes, floorplan["components"], lambda m: m.startswith("fakeram"))
     utilization = 100.0 * (cells + macros) / core
-    if utilization <= MAX_UTILIZATION:
+    bound = settings["max_utilization"]
+    if utilization <= bound:
         note(f"utilization at the floorplan {utilization:.2f}%")
     else:
-        fail(f"utilization at the floorplan {utilization:.2f}%, over {MAX_UTILIZATION}%")
+        fail(f"utilization at the floorplan {utilization:.2f}%, over {bound}%")
     width = design["die"][2] - design["die"][0]
     height = design["die"][3] - design["die"][1]
-    if abs(width - OUTLINE[0]) > 0.001 or abs(height - OUTLINE[1]) > 0.001:
-        fail(f"die {width:.3f} x {height:.3f} um is not the outline {OUTLINE[0]} x {OUTLINE[1]} um")
+    outline_width, outline_height = settings["outline"]
+    if abs(width - outline_width) > 0.001 or abs(height - outline_height) > 0.001:
+        fail(f"die {width:.3f} x {height:.3f} um is not the outline {outline_width} x {outline_height} um")
     aspect = width / height
     if abs(aspect - ASPECT[0]) <= ASPECT[0] * ASPECT[1]:
         note(f"die {width:.3f} x {height:.3f} um, aspect {aspect:.3f}")
@@ -336,13 +373,43 @@ def reach(design, by_pin, net):
     return found
 
 
-def check_chains(design, settings):
+def tied(design, outputs, net):
+    """Whether a net is driven by tie cells alone, or by nothing."""
+    if net is None:
+        return True
+    for owner, pin in design["nets"][net]["pins"]:
+        if owner == "PIN":
+            return False
+        master = design["components"][owner][0]
+        if master not in outputs:
+            sys.exit(f"check_floorplan: {master} of {owner} on net {net} is in none of the cell LEFs")
+        if pin in outputs[master] and not TIES.match(master):
+            return False
+    return True
+
+
+def check_chains(design, settings, outputs):
     components = design["components"]
     flops = {name for name, (master, _) in components.items() if master.startswith("SDF")}
     by_pin = {}
     for net, value in design["nets"].items():
         for owner, pin in value["pins"]:
             by_pin[(owner, pin)] = net
+
+    # Spare flops keep a tied clock until a fix takes them
+    idle = set()
+    tied_nets = {}
+    for name in flops:
+        net = by_pin.get((name, "CLK"))
+        if net not in tied_nets:
+            tied_nets[net] = tied(design, outputs, net)
+        if tied_nets[net]:
+            idle.add(name)
+    not_spare = sorted(name for name in idle if not name.startswith("spare_"))
+    if not_spare:
+        fail(f"{len(not_spare)} flops have their clock tied and are no spare flops, such as {not_spare[0]}")
+    idle -= set(not_spare)
+
     pin_driver = {"clock": {name: by_pin.get((name, "CLK")) for name in flops}, "inputs": by_pin}
     lite_chain = int(settings["scan_lite_chain"])
     seen = set()
@@ -377,7 +444,9 @@ def check_chains(design, settings):
             fail(f"chain {chain} is on {clocks.pop()}; lite_clk has chain {lite_chain} alone")
         else:
             note(f"chain {chain:2d} on {clocks.pop():8s} {len(order):5d} flops")
-    missing = flops - seen
+    if idle:
+        note(f"{len(idle)} spare flops with a tied clock left out")
+    missing = flops - seen - idle
     if missing:
         fail(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
 
@@ -400,23 +469,30 @@ def check_layers(design, settings):
 
 
 def main():
-    if len(sys.argv) != 2:
+    arguments = sys.argv[1:]
+    floorplan_path = None
+    if arguments[:1] == ["--floorplan"] and len(arguments) > 1:
+        floorplan_path = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) != 1 or arguments[0].startswith("-"):
         sys.exit(__doc__)
-    placed = sys.argv[1]
-    floorplan_path = os.path.join(os.path.dirname(placed), "1_floorplan.def")
+    placed = arguments[0]
+    if floorplan_path is None:
+        floorplan_path = os.path.join(os.path.dirname(placed), "1_floorplan.def")
     for path in (placed, floorplan_path):
         if not os.path.exists(path):
             sys.exit(f"check_floorplan: {path} is missing")
     settings = read_settings()
     sizes = read_lef_sizes(settings["cell_lefs"].split())
+    outputs = read_lef_outputs(settings["cell_lefs"].split())
     design = read_def(placed)
     floorplan = read_def(floorplan_path)
 
-    width, height = check_outline(design, floorplan, sizes)
+    width, height = check_outline(design, floorplan, sizes, settings)
     keep_out = check_monitor(design, sizes, width, height)
     check_pins(design, settings, width, height)
     check_macros(design, settings, sizes, keep_out)
-    check_chains(design, settings)
+    check_chains(design, settings, outputs)
     check_layers(design, settings)
 
     if failures:
