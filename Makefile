@@ -59,8 +59,9 @@ FUNC_SDC  = $(SDC_$(CONFIG))
 STAMPS    = $(BUILD)/stamps
 LOGS      = $(BUILD)/logs
 
-# Layout scripts shared by every stage of a configuration
-common = flow/common.tcl flow/settings.tcl tools/tools.mk tools/hold_repair.tcl $(SETTINGS_$(1))
+# Layout scripts shared by every stage of a configuration, with the
+# files that its settings source
+common = flow/common.tcl flow/settings.tcl tools/tools.mk tools/hold_repair.tcl $(SETTINGS_$(1)) $(SOURCED_$(1))
 
 # ------------------------------------------------------------------
 # Input hashes
@@ -184,7 +185,7 @@ bench-runs:
 # Landing check
 # ------------------------------------------------------------------
 ci: model-check bench-runs place equivalence early check-floorplan check-floorplan-selftest eco-model-check eco-bench-runs \
-    grade-ci pin-shapes-selftest metal-model-check metal-bench metal-equivalence
+    grade-ci pin-shapes-selftest metal-model-check metal-bench metal-equivalence compact-ci
 
 # ------------------------------------------------------------------
 # Clock tree, routing and hand-off
@@ -209,6 +210,12 @@ include flow/grade.mk
 include scripts/grade_compare.mk
 
 # ------------------------------------------------------------------
+# The compact derivative
+# ------------------------------------------------------------------
+include flow/compact.mk
+include scripts/compact_checks.mk
+
+# ------------------------------------------------------------------
 # Project checks
 # ------------------------------------------------------------------
 include scripts/checks.mk
@@ -224,9 +231,10 @@ feed-points: build/zaniah/final.odb
 	DB=build/zaniah/final.odb POWER_TOML=signoff/zaniah.power.toml $(call LAYOUT_IN,build/zaniah,) scripts/feed_points.tcl
 
 # Release 1.1 first, then the ECO of release 1.2 on its layout, the
-# 1.2 GHz grade, the spare-cell base on layout E1 and the metal-only
-# fix on the base. RELEASE=--release judges the base and the fix by
-# the release bars.
+# 1.2 GHz grade, the spare-cell base on layout E1, the metal-only fix
+# on the base and the compact derivative, whose frozen check starts
+# from the fix. RELEASE=--release judges the base and the fix by the
+# release bars, RELEASE_COMPACT=--release the derivative.
 RELEASE ?=
 
 signoff: views feed-points
@@ -236,6 +244,7 @@ signoff: views feed-points
 	$(MAKE) grade-signoff pin-shapes-selftest
 	$(MAKE) spare-signoff
 	$(MAKE) metal-signoff
+	$(MAKE) compact-signoff
 
 # ------------------------------------------------------------------
 # Pictures

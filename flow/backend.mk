@@ -15,12 +15,12 @@ CORNERS   = SS FF
 # ------------------------------------------------------------------
 # $(call routing_rules,CONFIG)
 define routing_rules
-$(call stamp,$(1),8_cts,flow/cts.tcl flow/scan_order.tcl $(call common,$(1)) $(SDC_$(1)) build/$(1)/stamps/7_placed.hash)
+$(call stamp,$(1),8_cts,flow/cts.tcl flow/scan_order.tcl $(call common,$(1)) $(SDC_$(1)) build/$(1)/stamps/$(CTS_START_$(1)).hash)
 $(call stamp,$(1),10_droute,flow/route.tcl $(call common,$(1)) build/$(1)/stamps/8_cts.hash)
 $(call stamp,$(1),10_vt,flow/vt_swap.tcl $(call common,$(1)) $(SDC_$(1)) build/$(1)/stamps/10_droute.hash)
 $(call stamp,$(1),$(FINISH_$(1)),flow/finish.tcl $(call common,$(1)) $(SDC_$(1)) build/$(1)/stamps/10_vt.hash)
 
-$(call stage,$(1),8_cts,cts,build/$(1)/7_placed.odb)
+$(call stage,$(1),8_cts,cts,build/$(1)/$(CTS_START_$(1)).odb)
 $(call stage,$(1),10_droute,route,build/$(1)/8_cts.odb)
 $(call stage,$(1),$(FINISH_$(1)),finish,build/$(1)/10_droute.odb build/$(1)/10_vt_swap.tsv)
 
@@ -34,9 +34,13 @@ build/$(1)/10_vt_swap.tsv: build/$(1)/stamps/10_vt.hash build/$(1)/10_droute.odb
 endef
 
 # The 1.2 GHz grade's finishing stage writes routed.odb, which its ECO
-# on the sign-off's parasitics takes to final.odb (flow/grade.mk).
+# on the sign-off's parasitics takes to final.odb (flow/grade.mk). The
+# compact derivative's tree starts after its spare stage.
 FINISH_zaniah      = final
 FINISH_zaniah_1200 = routed
+
+CTS_START_zaniah      = 7_placed
+CTS_START_zaniah_1200 = 7_placed
 
 $(foreach config,zaniah zaniah_1200,$(eval $(call routing_rules,$(config))))
 

@@ -25,7 +25,8 @@ foreach file $lib_files {
   read_liberty -corner slow $file
   read_liberty -corner fast [string map {_SS_ _FF_} $file]
 }
-read_db $build_dir/7_placed.odb
+# A layout with a stage after detailed placement names its start.
+read_db $build_dir/[expr {[info exists cts_start] ? $cts_start : "7_placed"}].odb
 read_constraints
 
 set block [ord::get_db_block]
@@ -62,11 +63,11 @@ foreach inst [$block getInsts] {
   while {$net ne "NULL" && ![llength [$net getBTerms]]} {
     set driver [driver_of $net]
     set master [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
-    if {![regexp {^(BUF|HB|INV)} $master]} {
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
       set net NULL
       break
     }
-    set parity [expr {$parity ^ [string match INV* $master]}]
+    set parity [expr {$parity ^ [regexp {^(INV|CKINV)} $master]}]
     set net [[[$driver getInst] findITerm A] getNet]
   }
   if {$net eq "NULL" || $parity || [[lindex [$net getBTerms] 0] getName] ne "scan_en"} {
@@ -464,7 +465,7 @@ while {[llength $queue]} {
     if {![$iterm isInputSignal]} continue
     incr fanout
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
       lappend queue [[driver_of_inst $inst] getNet]
     } else {
       incr sinks

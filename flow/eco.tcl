@@ -28,13 +28,23 @@ set netlist_removed [list FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_
 read_db $build_dir/$eco_start.odb
 set ::clock_tree_built 1
 
+# A round may time another mode with that mode's own constraints.
+set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+if {$eco_mode ne "func"} {
+  set func_sdc constraints/$eco_mode.sdc
+}
+
 # The parasitics go ahead of the constraints, as in sign-off, so that
 # the port budgets take their reference register from the routed tree.
-# A folder that the flow names must hold them.
+# A folder that the flow names must hold them. A round after another
+# one extracts its own.
 set signoff_dir [expr {[info exists ::env(SIGNOFF_DIR)] ? $::env(SIGNOFF_DIR) : "build/signoff/zaniah"}]
 set spef_slow   $signoff_dir/parasitics/SS.spef
 set spef_fast   $signoff_dir/parasitics/FF.spef
-if {[file exists $spef_slow] && [file exists $spef_fast]} {
+if {[info exists ::env(ECO_EXTRACT)]} {
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  puts "eco: extracted afresh"
+} elseif {[file exists $spef_slow] && [file exists $spef_fast]} {
   read_spef -corner slow $spef_slow
   read_spef -corner fast $spef_fast
   puts "eco: parasitics of $signoff_dir"
@@ -71,6 +81,9 @@ report_corners eco_before
 # them from the port at a minimum budget of 0, so the hold check and
 # repair below also run with scan_en free, as in shift.
 proc scan_enable_timed {timed} {
+  if {$::eco_mode ne "func"} {
+    return
+  }
   if {$timed} {
     unset_case_analysis [get_ports scan_en]
     set_input_delay 0 -min {*}[at_mean_arrival clk] [get_ports scan_en]

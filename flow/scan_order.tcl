@@ -226,12 +226,14 @@ dict for {chain flops} $new_chains {
   }
 }
 
+# Buffers left without a load go, except those that must not be
+# touched, such as idle spares.
 set removed 1
 set dropped 0
 while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
     set output [$inst findITerm Y]
     set net    [$output getNet]
     if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] || [$net getSigType] eq "CLOCK")} continue
