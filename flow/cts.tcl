@@ -204,6 +204,16 @@ foreach port [$block getBTerms] {
   if {[$port getIoType] eq "OUTPUT" && [llength [$net getBTerms]] > 1} {
     set direct 1
   }
+
+  # Likewise an output whose net also feeds a cell, where the layout's
+  # settings ask for it.
+  if {[info exists split_output_loads] && $split_output_loads && [$port getIoType] eq "OUTPUT"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set direct 1
+      }
+    }
+  }
   if {!$direct} continue
   set label port_[regsub -all {[^A-Za-z0-9_]} $name _]
   if {[$port getIoType] eq "INPUT"} {

@@ -47,3 +47,8 @@ set finish_name      routed
 # Clock tree
 # ------------------------------------------------------------------
 set cts_start        7_spares
+
+# s_axil_wready is a buffer on the net of s_axil_awready, so the timing
+# model of one port carried the other's load, and on D3 it differed from
+# the block by 12.7 ps. Each such output gets a buffer of its own.
+set split_output_loads 1
