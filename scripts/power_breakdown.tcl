@@ -140,6 +140,17 @@ if {$spef ne ""} {
   if {$partial eq ""} {
     fail_breakdown "no count of partly annotated drivers for $spef"
   }
+  # Idle spare cells drive nothing, so their outputs are bare too.
+  set idle_outputs 0
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+        incr idle_outputs
+      }
+    }
+  }
+  set bare_drivers [expr {$bare_drivers - $idle_outputs}]
   if {$partial > 0 || $bare_drivers > 0.01 * [llength [$block getNets]]} {
     fail_breakdown "$spef leaves $partial drivers partly and $bare_drivers wholly without parasitics, so it belongs to another layout"
   }
@@ -472,6 +483,7 @@ proc clock_source_of {net} {
 
 set flops    0
 set gated    0
+set idle_spare_flops 0
 set gates    [dict create]
 set gates_in_design 0
 foreach inst [$block getInsts] {
@@ -480,11 +492,19 @@ foreach inst [$block getInsts] {
     incr gates_in_design
   }
   if {![regexp $registers $name]} continue
-  incr flops
   set clock_pin [$inst findITerm CLK]
   if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
     fail_breakdown "flop [$inst getName] has no clock net"
   }
+
+  # An idle spare flop has its clock tied low and is left out.
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if {[string match spare_* [$inst getName]] && $driver ne "NULL" &&
+      [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+    incr idle_spare_flops
+    continue
+  }
+  incr flops
   set gate [clock_source_of [$clock_pin getNet]]
   if {$gate ne ""} {
     incr gated
@@ -500,6 +520,9 @@ set share   [expr {100.0 * $gated / $flops}]
 report ""
 report "3 Gated flops"
 report [format "  %-36s %8d" "Flops" $flops]
+if {$idle_spare_flops} {
+  report [format "  %-36s %8d" "Idle spare flops, left out" $idle_spare_flops]
+}
 report [format "  %-36s %8d" "Behind a clock gate" $gated]
 report [format "  %-36s %8d" "Clocked from a port" $ungated]
 report [format "  %-36s %8.2f" "Gated share %" $share]
