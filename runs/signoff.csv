@@ -33,6 +33,23 @@ zaniah_1200,setup_slack_ns,0.014138
 zaniah_1200,synth_cells,48894
 zaniah_1200,timed_endpoints,58247
 zaniah_1200,wire_length_um,431980
+zaniah_compact,bench_bundle_cycles,1536
+zaniah_compact,bench_cancel_latency_cycles,20
+zaniah_compact,bench_cycles,12927
+zaniah_compact,bench_decision_latency_cycles,8
+zaniah_compact,cell_area_um2,8646.49
+zaniah_compact,core_area_um2,24395.3
+zaniah_compact,die_area_um2,25792.6
+zaniah_compact,excepted_endpoints,0
+zaniah_compact,exceptions,1
+zaniah_compact,hold_slack_ns,0.004363
+zaniah_compact,logic_power_mw,19.156
+zaniah_compact,period_ns,0.888889
+zaniah_compact,power_mw,40.2382
+zaniah_compact,setup_slack_ns,0.013466
+zaniah_compact,synth_cells,47670
+zaniah_compact,timed_endpoints,58262
+zaniah_compact,wire_length_um,421042
 zaniah_eco,bench_bundle_cycles,1536
 zaniah_eco,bench_cancel_latency_cycles,20
 zaniah_eco,bench_cycles,12927
