@@ -176,3 +176,14 @@ compact-ci: $(COMPACT_BUILD)/7_spares.odb
 	$(COMPACT_SIGNOFF) --early $(COMPACT_BUILD)/spared.def
 	$(MAKE) --no-print-directory compact-check-floorplan compact-floorplan-selftest
 	$(COMPACT_MAKE) compact-check-spares NETLIST=$(COMPACT_BUILD)/checks/7_spares.v
+
+# ------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------
+# The final layout by unit, and its spare groups over the whole die
+.PHONY: compact-picture
+
+compact-picture: $(COMPACT_BUILD)/final.odb
+	$(COMPACT_MAKE) picture DB=$(COMPACT_BUILD)/final.odb
+	klayout -zz -rd units=$(COMPACT_BUILD)/pictures/units.tsv -rd cells=$(COMPACT_BUILD)/reports/spare_cells.tsv \
+	  -rd labels=0 -rd box=die -rd png=$(COMPACT_BUILD)/pictures/spares.png -r scripts/eco_picture.py
