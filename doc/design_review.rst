@@ -660,3 +660,139 @@ MR-10 none       A ``rst_n`` pulse of one ``clk``     None: ``rst_n`` must stay 
                  no drop, in release 1.2 already      Specification, section 6.2), and
                                                       longer pulses were clean
 ===== ========== ==================================== ====================================== ====================================
+
+9 Compact derivative review
+===========================
+
+The compact derivative lays out release 1.4's function in a die 17% smaller
+(specification, section 7.7). The request was reviewed by working cases
+through it before it was filed, and the following table gives its findings,
+each with the fix that the request text made.
+
+===== ========== ==================================== ====================================== ====================================
+ID    Severity   Failing case                         Fix                                    Cover
+===== ========== ==================================== ====================================== ====================================
+CD-1  serious    A 3:2 core of 191.21 x 127.47 um     The die is given as 196.560 x 131.220  the derivative's floorplan check
+                 gives a die of aspect 1.484, outside um, a core of 470 rows                 (aspect 1.498) and its die_area_um2
+                 the floorplan check's 1.5 within 1%,                                        goal (25,792.6 um2)
+                 and a core rounded up to 473 rows
+                 gives 25,816 um2, over the bound
+CD-2  serious    A block goal of 40.4 mW leaves 0.02  The goals are logic power (locked),    the derivative's logic power goal
+                 mW above F1's logic power for a new  standard-cell leakage at TT and cell   and its leakage check from the power
+                 layout, and 0.796 mW leaves 0.023 mW area; block power and total leakage    breakdown
+                 of cell leakage against release      are recorded
+                 1.1's 0.0266 mW bound
+CD-3  serious    The floorplan check fails on every   The check leaves out spare flops with  the derivative's floorplan check and
+                 idle spare flop off a chain, and the a tied clock, with a self-test on a    its self-test, and its spare check
+                 landing check would stop the         clocked one; the landing check runs
+                 derivative before its chains are     through the spare stage; the spare
+                 stitched                             check's area bounds follow the
+                                                      derivative's own cell area
+CD-4  minor      The logic's power density rises by   The feed points are written again from the derivative's IR check and feed-
+                 about a third, not a fifth, and six  the derivative's grid                  point table
+                 feed points a rail lie outside the
+                 new die
+CD-5  minor      The spare stage was stated two ways  The spares are placed right after      the derivative's spare record
+                                                      detailed placement
+CD-6  minor      The derivative's frozen start is     Its make target builds F1 first        the derivative's make target
+                 F1's DEF, so it cannot be signed off
+                 alone
+===== ========== ==================================== ====================================== ====================================
+
+The floorplan was reviewed apart from its plan's author, by working concrete
+cases through it with numbers from the layout data. The review ran on the
+first layout, D1, once it was placed and routed, and on D2, which the flow
+built again from the spare stage while the review ran; it did not precede D1.
+Power for the hot-spot cases came from F1's workload activity mapped onto D1
+by pin name (63% of the pins) and from F1's instance power mapped by name,
+and the IR cases from a copy of the sign-off's analysis. The following table
+gives every case tried, with the fix or action and the run that covers it.
+
+===== ========== ==================================== ====================================== ====================================
+ID    Severity   Failing case                         Fix or action                          Cover
+===== ========== ==================================== ====================================== ====================================
+FR-1  serious    The hot-spot windows step by 2 um    The fences end inside the span of the  the hot-spot check on D3 with the
+                 from the die's origin, so the last   touching windows, 40 to 92 um, with    sign-off's power table (S24)
+                 windows that touch the keep-out      the bars at -25.5 and +26.0 um from
+                 start at y = 40 um. Lane 0's bar     the centre and the soft blockages
+                 reached y = 38.11 um, and on D1 and  beyond them (D3)
+                 D2 the hottest window, (70, 38) to
+                 (90, 58) um, missed the keep-out by
+                 0.1 um (D2: 1.557 against 1.499 mW,
+                 sign-off power)
+FR-2  serious    Lane 1's bar reached y = 93.11 um,   As FR-1                                as FR-1
+                 past the last touching window, which
+                 ends at 92 um; on D1 a window one
+                 step north led that side
+FR-3  minor      A window one step east of the keep-  A soft blockage over the west 4 um of  D4's hot-spot margin, with D3's fences (S24)
+                 out gains the registers of the       that channel, beside the fences, for
+                 channel of u_ram_res_b; in a trial   global placement (D3)
+                 with FR-1's fences alone (D3a) it
+                 came within 1.3% of the hottest
+                 touching window at placement
+FR-4  serious    On D1 the tree stage's sweep of      The spares and their tie nets are kept the spare check on D2 and D3 (59
+                 unloaded buffers took every idle     from repair, and the sweep leaves      groups, 767 cells)
+                 spare buffer and inverter, and       cells that must not be touched (D2)
+                 repair gave each tied input a tie
+                 cell of its own (1,121 tie cells),
+                 so the spare check fails on D1
+FR-5  minor      The plan's cell area counted the tie Cell area is quoted from the sign-off  the cell_area_um2 goal (S22, S24)
+                 copies and the removed spares
+FR-6  none       Outline 25,792.6 um2 against 25,800  --                                     the die_area_um2 goal and the
+                 um2; 64.18% at the floorplan against                                        floorplan check
+                 66%
+FR-7  none       Pin density: 133 west pins in 13.06  --                                     the frozen ports and pin order (S24)
+                 um, 132 east pins in 23.33 um, at
+                 most 47 south pins in any 5 um (44
+                 in F1), F1's pitch and order
+FR-8  none       Stream pins to their registers:      --                                     S22
+                 median 7.4 um (input) and 7.6 um
+                 (output), at most 100.6 and 52.1 um
+                 on D2; s_axis setup +305 ps, hold
+                 +7.2 ps at FF
+FR-9  minor      D2's routed layout missed hold at    Kept: the ECO on the sign-off's        S22, S24 hold slack
+                 scan_in[7] by 7.3 ps at SS and 5.7   parasitics is a stage of the flow and
+                 ps at FF before its ECO, so the fix  mends it with 4 hold buffers; the tree
+                 rests on the ECO stage               stage's port ladder is unchanged
+FR-10 none       The residual loop's nets into        --                                     S22
+                 u_ram_res_b's write registers run
+                 90.8 um at the median and 165.3 um
+                 at most; the loop keeps at least 438
+                 ps of setup and 5.4 ps of hold
+FR-11 none       No cell and no M1 to M3 wire in the  --                                     the floorplan check and the sign-
+                 keep-out; M4 uses 95 of 395 tracks                                          off's routing check
+                 and M6 58 of 296 over it
+FR-12 none       Channel mouths use 26 to 38% of the  --                                     D2 and D3 global and detailed
+                 vertical tracks, the channel of                                             routing
+                 u_ram_res_a 53% at mid-height; one
+                 gcell edge over capacity at global
+                 route and no router marker
+FR-13 minor      The channel of u_ram_est_0 is 8.768  The specification gives each channel   specification, section 7.7
+                 um, not 9.2 um as the plan said      as measured
+FR-14 none       The plan projected 3.07% of IR drop  The specification gives the analysis   the sign-off's IR check (S22, S24)
+                 from E1; D2 has no strip above its   in place of the projection
+                 top feed row, where E1 peaked, and
+                 dropped 1.44% on VSS
+FR-15 none       Clock arrivals of the flops around   --                                     S22 clock checks
+                 the keep-out lie between 272.5 and
+                 306.7 ps at SS
+FR-16 none       SRAM clock buffers driven 48 to 100  --                                     S22
+                 um away arrive within 9.5 ps of each
+                 other at SS
+FR-17 none       Hold into the SRAM inputs is at      --                                     S22
+                 least 129.5 ps at SS and 35.7 ps at
+                 FF
+FR-18 none       After legalization 5.8% and 7.2% of  --                                     D2, counted in the review
+                 the fenced cells lie outside their
+                 fence, against about 8% in the 1.125
+                 GHz grade
+FR-19 minor      The plan quoted the setup slack      The record quotes the flow's figures   the derivative's run record
+                 before the routed threshold swap     after the swap and the sign-off's
+FR-20 minor      The plan said the fences have no     The specification lists the boxes      specification, section 7.7
+                 west arm, but each has a 2.5 um box
+                 west of the halo
+===== ========== ==================================== ====================================== ====================================
+
+The review could not check the logic power bound, for which D1 had no
+workload run of its own (S22 later gave 19.42 mW on D2 against 20.96 mW), nor
+the fence change of FR-1 before it was placed.

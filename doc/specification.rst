@@ -776,6 +776,104 @@ of either reset. The new status flop is clocked with ``irq_status_q[1]`` on
 clock gate, and both join the ``lite_clk`` scan chain, which grows from 601
 to 603 flops. Every cell of B1, fill included, keeps its master and place.
 
+7.7 The compact derivative
+--------------------------
+
+The compact derivative is release 1.4's function (layout F1, ``ID``
+0x5A530102) laid out anew in a smaller slot of the modem, at the same clocks
+and with the same ports, pin sides and pin order. Its layouts are D1, D2 and
+on. The RTL, model, cases and bench are F1's patched copy, and the netlist is
+that copy synthesized with the release's script and settings. The sign-off
+limits are those of ``signoff/zaniah_compact.limits.toml``. Everything that
+this section does not name is as for the 1.125 GHz grade.
+
+The die is 196.560 x 131.220 um (25,792.6 um2, aspect 1.498), on the 0.432 um
+and row grids. Inside the 2.16 um margin the core is 192.240 x 126.900 um, 470
+rows. The patched netlist has 7,230.8 um2 of cells and 8,426.9 um2 of SRAMs,
+which fill 64.2% of the core at the floorplan, against a bound of 66%.
+
+The monitor keep-out keeps its rule of section 7.1 and lies at (65.52, 65.61)
+um. With its halo it covers x 56.02 to 75.02 um and y 56.11 to 75.11 um. An
+84 um SRAM in a 126.9 um core spans y 45 to 86 um wherever it stands, so no
+SRAM can stand above or below the keep-out, and all six stand in the band
+beside it. West of the keep-out there is room for two SRAMs with their
+channels (53.9 um), and east of it for four. The SRAMs keep the groups, pin
+edges and top alignment of section 7.1, from y = 45.024 to 129.024 um, as the
+following table gives.
+
+================= ================== ============ ============================
+SRAM              x (um)             Pin edge     Escape channel (um)
+================= ================== ============ ============================
+``u_ram_rx``      2.160 to 18.880    east         9.200
+``u_ram_res_a``   28.080 to 44.800   east         8.720 to the fence, 11.220 to
+                                                  the keep-out's halo
+``u_ram_res_b``   100.224 to 116.944 west         8.704 from the fence
+``u_ram_est_0``   125.712 to 142.432 west         8.768
+``u_ram_est_1``   151.632 to 168.352 west         9.200
+``u_ram_scratch`` 177.552 to 194.272 west         9.200
+================= ================== ============ ============================
+
+Every channel holds at least the 8.64 um of section 7.1. The residual loop
+runs from the channel of ``u_ram_res_a`` across the keep-out's band to that of
+``u_ram_res_b``, 55 um between the pin edges, on M4 and above. The ingress
+lies south of ``u_ram_rx`` next to the input stream pins, and the egress south
+and east of the east group next to the output stream pins.
+
+The escape channel of ``u_ram_res_a`` ends at the keep-out's halo, so the
+lane fences of section 7.1 cannot close around the keep-out. Each fence is a
+C open to the west: a bar beyond the halo and an arm east of it. The hot-spot
+check steps its 20 x 20 um windows by 2 um from the die's origin, so the
+windows that touch the 15 x 15 um keep-out start at x and y from 40 to 72 um
+and together span 40 to 92 um on both axes. The fences end inside that span,
+and soft blockages lie beyond the bars and over the west 4 um of the channel
+of ``u_ram_res_b``, so that a window one step out gains little. The fences
+hold the same registers and cones as in section 7.1, and the following table
+gives their boxes from the keep-out centre.
+
+====== ===================================== ==============================
+Lane   Boxes from the centre (um)            Area, cells
+====== ===================================== ==============================
+0      x -12.0 to 26.0, y -25.5 to -9.5      788.5 um2, 623.2 um2 of cells
+       x 9.5 to 26.0, y -9.5 to 0            (79%)
+       x -12.0 to -9.5, y -9.5 to 0
+1      x -12.0 to 26.0, y 9.5 to 26.0        807.5 um2, 629.3 um2 of cells
+       x 9.5 to 26.0, y 0 to 9.5             (78%)
+       x -12.0 to -9.5, y 0 to 9.5
+====== ===================================== ==============================
+
+The soft blockages are x -12.0 to 26.0 um at y -30.0 to -25.5 and 26.0 to
+30.5, and x 26.0 to 30.0 um from y -25.5 to 26.0. Without the last one, a
+window one step east of the keep-out over the channel's registers came within
+1.3% of the hottest touching window at placement.
+
+A channel of 8.7 to 9.2 um carries 240 to 255 M3, 180 to 190 M5 and 135 to
+143 M7 tracks across its width, less the straps, and about 265 signals of its
+SRAM. On layout D2 the nets at the channel mouths used 26 to 38% of those
+tracks, and 53% at mid-height of the channel of ``u_ram_res_a``, with 95 of
+395 M4 tracks and 58 of 296 M6 tracks over the keep-out. The SRAMs block M1
+to M4 only, so M5 to M7 also cross them.
+
+The power grid is that of section 7.2. The logic covers about 14,900 um2 of
+the core outside the SRAMs, their halos and the keep-out, against 20,200 um2
+in the 1.125 GHz grade, so its power density is about a third higher. The
+modem's M8 straps keep their 50 um pitch from y = 25 um, which gives feed
+rows at 25, 75 and 125 um and 54 feed points a rail on the M7 straps
+(``signoff/zaniah_compact.power.toml``). No point of the smaller core lies
+more than 25 um from a feed row, against 17 um above the top row of the
+1.125 GHz grade, where E1's drop peaked. Layout D2 dropped 1.44% on VSS, so
+the grid's strap pitch stands.
+
+An output port whose net also feeds a cell gets a buffer of its own, so that
+its timing model carries its own load only. ``s_axil_wready`` is a buffer on
+the net of ``s_axil_awready``, and without it the model of that port
+differed from the block by 12.7 ps on layout D3.
+
+The spare plan of section 7.5 applies as it is, with the groups placed by the
+flow right after detailed placement as fixed cells, before the clock tree
+(``flow/spares.tcl``). Later repairs may neither remove an idle spare nor
+split its tie net. The spare area must lie between 0.5% and 2% of the
+derivative's own cell area, which the spare check takes from the netlist.
+
 8 Size
 ======
 
