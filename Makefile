@@ -185,7 +185,7 @@ bench-runs:
 # Landing check
 # ------------------------------------------------------------------
 ci: model-check bench-runs place equivalence early check-floorplan check-floorplan-selftest eco-model-check eco-bench-runs \
-    grade-ci pin-shapes-selftest metal-model-check metal-bench metal-equivalence compact-ci
+    grade-ci pin-shapes-selftest metal-model-check metal-bench-runs metal-equivalence compact-ci
 
 # ------------------------------------------------------------------
 # Clock tree, routing and hand-off

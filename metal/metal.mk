@@ -87,7 +87,7 @@ metal-views: metal
 # ------------------------------------------------------------------
 # The fix's chains against the base's: same clocks and polarity, and
 # no chain longer than the longest.
-.PHONY: metal-chains metal-model-check metal-bench metal-picture
+.PHONY: metal-chains metal-model-check metal-bench metal-bench-runs metal-picture
 
 metal-chains:
 	@test -f $(SPARE_BUILD)/checks/scan/chains.svh || $(SPARE_MAKE) check-scan-shift
@@ -108,6 +108,12 @@ metal-model-check: $(METAL_SRC)/design.json
 
 metal-bench: $(METAL_SRC)/design.json
 	signoff run signoff/zaniah_metal.toml --only lock,design,bench,mutants,coverage --out build/signoff/metal_bench -j $(BENCH_JOBS)
+
+# The fix's patches are locked, so the landing check runs its bench
+# without mutants and coverage, which the whole sign-off of F1 and of the
+# compact derivative keeps.
+metal-bench-runs: $(METAL_SRC)/design.json
+	signoff run signoff/zaniah_metal.toml --only lock,design,bench --out build/signoff/metal_bench -j $(BENCH_JOBS)
 
 # The register file with the used spares named
 METAL_CLOSE_UP = 56,0,100,40
