@@ -209,3 +209,43 @@ Both layouts keep the tree, the stage use and the register fanout of E1. The
 Vt mix, utilization and crossing skew of each are given in its run record.
 F1's chain 15 holds 603 flip-flops (Zaniah-SIC Integration Notes, section
 10.3).
+
+8 Compact derivative
+====================
+
+``make compact-views`` builds the views of layout D4 under
+``build/zaniah_compact/views/``, with the names, contents and checks of
+section 1. The LEF abstract is 196.560 x 131.220 um with M1 to M3 open over
+the 15 x 15 um keep-out at (65.52, 65.61) um, which the view check finds
+2.013 um clear of every obstruction, and its 409 pins match the DEF. The netlist holds the 767
+idle spare cells. The reference netlist of its equivalence check is F1's
+patched RTL synthesized with the release's script. The following table
+gives the worst differences of the timing models, model less block.
+
+============== ============ ============ ============ ============
+Layout         SS setup     SS hold      FF setup     FF hold
+============== ============ ============ ============ ============
+F1             -5.74 ps     +3.18 ps     -1.44 ps     -1.19 ps
+D4             -0.49 ps     -0.53 ps     -0.41 ps     -0.23 ps
+============== ============ ============ ============ ============
+
+The figures below were measured by the project's own checks on D4 (run C8),
+at SS with extracted parasitics. The following table gives the worst path
+ending at each arithmetic stage of the cancellation pipeline, against the
+limit of 533 ps.
+
+====== ========== ========== =========
+Stage  Registers  Arrival    Use
+====== ========== ========== =========
+D      160        732.3 ps   82.4%
+C1     640        782.1 ps   88.0%
+F1     308        795.2 ps   89.5%
+F2     192        788.3 ps   88.7%
+B      128        794.9 ps   89.4%
+====== ========== ========== =========
+
+The chosen-port, cover-code and coefficient registers and their clones, 99
+registers of which 45 are clones, drive at most 24 sinks each, scan inputs
+counted (limit 24), and each clone is on a scan chain. Of the 52,671
+standard cells, with taps, fill and decap cells left out, 24.41% are LVT,
+75.59% RVT and none SLVT (limit 32%).

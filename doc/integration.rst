@@ -40,7 +40,7 @@ Seventeen cells are added beside the drop count and the register file, among
 them two flip-flops on two scan chains (section 5). The views of E1 lie under
 ``build/zaniah_eco/views/`` with the same names as those of R13 (Zaniah-SIC
 Hand-off Record, section 5), and the figures of this document hold for E1
-where section 11 does not say otherwise.
+where section 12 does not say otherwise.
 
 The 1.2 GHz grade lays out the RTL of release 1.2 anew with ``clk`` at
 1.2 GHz and ``lite_clk`` at 600 MHz. It keeps the outline, ports, pin shapes
@@ -51,6 +51,10 @@ this document describes the 1.125 GHz grade, R13 and E1.
 
 Release 1.4 adds spare cells to E1 (layout B1) and makes a new interrupt
 from them in the metal layers alone (layout F1), as section 10 gives.
+
+The compact derivative lays out release 1.4's function anew in a die of
+196.560 x 131.220 um with the same ports, pin sides and pin order, as
+section 11 gives.
 
 2 Pins
 ======
@@ -686,7 +690,112 @@ Chains (F1)                       Clock        Flip-flops  Polarity
 15                                ``lite_clk`` 603         inverting
 ================================= ============ =========== ==============
 
-11 Open items
+11 The compact derivative
+=========================
+
+11.1 Differences
+----------------
+
+The compact derivative is built from ``signoff/zaniah_compact.toml`` in
+``build/zaniah_compact`` (layout D4). It holds release 1.4's function
+(layout F1, ``ID`` 0x5A530102) in a smaller slot, laid out anew at the same
+clocks and with the same ports, pin sides and pin order (Zaniah-SIC
+Specification, section 7.7). It carries 59 groups of spare cells from the
+start, so that it can take a metal-only fix as F1 did. The following table
+gives what a parent sees change against F1.
+
+=============================== ================================ ================================
+Item                            F1                               Compact derivative (D4)
+=============================== ================================ ================================
+Outline                         216.432 x 144.180 um             196.560 x 131.220 um
+Pin positions                   sections 2 and 10                section 11.2
+LEF abstract                    keep-out open at (72.144,        keep-out open at (65.52,
+                                72.090) um                       65.61) um
+Timing models, netlist,         those of F1                      new (section 11.3)
+parasitics, tree
+Power and IR                    section 6.3                      section 11.4
+Feed points                     60 a rail, section 6.2           54 a rail, section 11.4
+Spares                          69 groups, 897 cells             59 groups, 767 cells
+Function, registers, ``ID``     release 1.4, 0x5A530102          the same
+Ports, pin sides and order      section 2                        the same
+Clocks, modes, budgets          sections 3 and 8.2               the same
+Scan chains                     section 10.3                     the same lengths, 706 cycles
+=============================== ================================ ================================
+
+The spares are tied off and drive nothing, as in F1, and a parent must not
+connect to them.
+
+11.2 Pins
+---------
+
+Each pin keeps its edge, layer, shape and place in the order along its edge.
+The south pins keep their share of the width on the 0.096 um track grid, and
+the stream pins keep their pitch and their distance below the SRAMs, so the
+input stream lies at y = 29.964 to 43.020 um on the west edge and the output
+stream at y = 19.692 to 43.020 um on the east edge. The following table is
+generated from D4's routed DEF.
+
+.. include:: pins_compact.rst
+
+11.3 Views and timing
+---------------------
+
+``make compact-views`` builds the derivative's views under
+``build/zaniah_compact/views/``, with the file names, contents and checks of
+those of R13 (Zaniah-SIC Hand-off Record, section 8). The views of one
+layout must not be mixed with those of another. The following table gives
+the worst slacks of D4 in sign-off run S24 beside those of F1 in S20.
+
+================================ ============= =============
+Slack                            D4, S24       F1, S20
+================================ ============= =============
+Setup, functional mode, SS       +13.5 ps      +14.2 ps
+Hold, functional mode, FF        +4.4 ps       +3.0 ps
+Setup, shift mode, SS            +1.16 ns      +1.44 ns
+Hold, shift mode, FF             +4.4 ps       +3.0 ps
+================================ ============= =============
+
+Every register at a port lies within 14 ps of the mean arrival of its clock
+at every corner in S24, against 44.4 ps for ``clk``, so the budgets of
+section 8.2 hold as they stand. The largest crossing skew is -28.79 ps at SS
+against 30 ps (run C8).
+
+11.4 Power and IR
+-----------------
+
+The grid is that of section 6.1 over the smaller core. The modem's M8 straps
+keep their pitch of 50 um from y = 25 um, and the feed points are written
+again for the derivative, as the following table gives.
+
+====== ===================================== ================== ======
+Rail   M7 strap x (um)                       M8 strap y (um)    Points
+====== ===================================== ================== ======
+VDD    5.832 + 10.8 k, k = 0 to 17           25, 75, 125        54
+VSS    5.160 + 10.8 k, k = 0 to 17           25, 75, 125        54
+====== ===================================== ================== ======
+
+The following table gives the static IR drop and the power of D4 in S24
+against its bounds, beside F1 in S20.
+
+================================ ============== ============ ============
+Figure                           Limit          D4, S24      F1, S20
+================================ ============== ============ ============
+Static IR drop, VSS              3%             1.32%        2.27%
+Static IR drop, VDD              3%             1.31%        2.08%
+SRAM power in the IR analysis    >= 21.0 mW     21.08 mW     21.08 mW
+Block power, workload at TT      not bound      40.24 mW     40.38 mW
+Logic power, workload at TT      <= 20.96 mW    19.16 mW     19.31 mW
+Leakage at TT                    not bound      0.796 mW     0.795 mW
+Standard-cell leakage at TT      <= 0.0266 mW   0.0230 mW    --
+================================ ============== ============ ============
+
+The largest drop lies at a clock buffer at (92.7, 54.0) um beside the lane
+fences. No point of the smaller core lies as far from a feed row as the
+north strip of the larger die, where F1's drop peaks. The hottest 20 um
+window takes 1.437 mW and touches the monitor keep-out (run C8). The SRAM
+power and the IR drop are estimates (section 8.4).
+
+12 Open items
 =============
 
 Sign-off run S8 passed every check that applies to the block, and the
@@ -708,6 +817,16 @@ included. Every own check passed on its final layout (run C5): stage use
 (27.90% LVT, 72.10% RVT, no SLVT), utilization (58.29%), clocks in both modes
 at SS and FF, hot spot, scan shift, chain balance and X propagation after
 reset, and the view check on its abstract and models.
+
+For the compact derivative, sign-off run S24 passed every check that
+applies on layout D4, the frozen check of ports and pin order against F1
+included, and every own check passed on it (run C8): stage use (732.3 ps at
+least), register fanout (24), threshold voltage (24.41% LVT, 75.59% RVT, no
+SLVT), utilization (69.99%), clocks in both modes at SS and FF, hot spot,
+scan shift, chain balance, X propagation after reset, spares, floorplan,
+standard-cell leakage, and the view check on its abstract and models. Its
+crossing skew leaves 1.2 ps of the 30 ps bound, and its hot spot leads by
+3.7%.
 
 The following weaknesses remain.
 

@@ -43,6 +43,10 @@ G7    --         2     ECO on G6         +9.8   0     +7.6   --       0     --
 G8    25ab526    2     ECO on G6         +9.8   0     +7.6   2        0     17,292
 B1    c365167    2     spares on E1      +9.3   0     +0.0   --       0     17,065
 F1    23bea1d    2     metal ECO on B1   +9.3   0     +0.0   --       0     17,065
+D1    --         2     detailed route    +28.9  0     +2.7   1        0     17,123
+D2    --         2     ECO on D2         +9.7   0     +4.4   1        0     17,086
+D3    8bededc    2     ECO on D3         +8.5   0     +4.1   6        0     --
+D4    f880ec1    2     ECO on D4         +10.2  0     +4.2   9        0     17,073
 ===== ========== ===== ================= ====== ===== ====== ======== ===== ========
 
 2 Records
@@ -85,6 +89,10 @@ F1    23bea1d    2     metal ECO on B1   +9.3   0     +0.0   --       0     17,0
 - f1_metal_fix.rst: the metal-only fix F1 on B1 (the mapping cell by cell,
   nets rerouted, the new paths' slack, figures against B1), sign-off run S20
   and own checks C7.
+- d1_compact_derivative.rst: the compact derivative's layouts D1 to D4
+  (baseline against R13, idle spares, the hot spot on the window grid, the
+  shared output), sign-off runs S22 and S24, own checks C8, the table
+  against F1, and the clean rebuild S25 of all six configurations.
 
 Sign-off runs S1 to S5 read the layouts R4 to R8 in turn, S6 and S7 the
 clean rebuild of R8, S8 the layout R13, S9 and S10 the clean rebuild
@@ -92,7 +100,9 @@ of R13, S11 the ECO layout E1, and S12 and S13 the clean rebuild of R13 and
 E1. S15 read E1 with the later bench patch, S16 the grade's layout G8, and
 S17 and S18 the clean rebuild of R13, E1 and G8 for release 1.3. S19 read
 the spare-cell base B1 and S20 the fix F1. S21 is the clean rebuild of all
-five layouts for release 1.4, with the release bars on B1 and F1.
+five layouts for release 1.4, with the release bars on B1 and F1. S22 read
+the compact derivative's layout D2, S23 (stopped) D3 and S24 D4, and S25 is
+the clean rebuild of all six layouts for release 1.5.
 WNS, hold and overflow of R7 to R13 are the flow's own figures after
 detailed routing and at global route (edges one track over), and the
 sign-off figures are in the records. From R9 on, the WNS is read before the
@@ -109,6 +119,11 @@ flow's own extraction. G6 to G8 have 2 global-route edges over capacity. The
 area of G8 is the sign-off's cell area with the SRAMs. B1 and F1 give the
 flow's figures after their ECO on its own extraction, equal to E1's, and
 the sign-off's cell area with the SRAMs.
+D1 gives the flow's figures after detailed routing, before the threshold
+swap, with its broken spares. D2 to D4 give the flow's figures after their
+first ECO round on its own extraction, and their area is the sign-off's cell
+area with the SRAMs. Their overflow counts the gcells of the congestion
+report at global route, where repair rerouting leaves them one track over.
 runs/signoff.csv holds the figures that the last recorded runs wrote: S8
 for ``zaniah``, S11 for ``zaniah_eco``, S16 for ``zaniah_1200``, S19 for
-``zaniah_spare`` and S20 for ``zaniah_metal``.
+``zaniah_spare``, S20 for ``zaniah_metal`` and S24 for ``zaniah_compact``.
