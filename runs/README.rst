@@ -102,7 +102,9 @@ S17 and S18 the clean rebuild of R13, E1 and G8 for release 1.3. S19 read
 the spare-cell base B1 and S20 the fix F1. S21 is the clean rebuild of all
 five layouts for release 1.4, with the release bars on B1 and F1. S22 read
 the compact derivative's layout D2, S23 (stopped) D3 and S24 D4, and S25 is
-the clean rebuild of all six layouts for release 1.5.
+the clean rebuild of all six layouts for release 1.5. S26 repeated the
+whole sign-off of ``zaniah`` on S25's build with the locked files beside the
+checkout, which S25's first run lacked.
 WNS, hold and overflow of R7 to R13 are the flow's own figures after
 detailed routing and at global route (edges one track over), and the
 sign-off figures are in the records. From R9 on, the WNS is read before the

@@ -81,6 +81,16 @@ netlist. D2 marks every spare and its tie net as not to be touched when
 they are placed, and the sweep skips such cells. D2 kept 59 groups, 767
 cells and 90.32 um2 from the spare stage to the final layout.
 
+The spare stage of D2 to D4 placed 59 groups: 25 on the coarse grid, 16 in
+the channels between SRAMs and 18 on the fine grid over the register file,
+whose cells spread over x 25.4 to 84.1 um and y 2.2 to 35.1 um. The point
+at (72.16, 72.16) um lies in the keep-out and was dropped. The farthest cell
+lies 4.13 um from its point, within the 5 um rule. ``scripts/spare_reach.py``
+sampled every row of D4 at each micron: 98.12% of the samples lie within
+15 um of a group, and the farthest, 19.42 um away, lies at (62.4, 128.9) um
+on the north edge above the keep-out, where the points beside the SRAMs are
+left out and the point in the keep-out was dropped.
+
 D2 also exposed two faults of the new ECO rounds. The tree stage's check
 of test enables stopped on a clock inverter that repair had put into the
 ``scan_en`` tree, and now accepts clock inverters with their polarity. The
@@ -183,6 +193,9 @@ settings of its own (``flow/settings_compact.tcl``, ``flow/compact.mk``):
   constraints on the flow's extraction of the first round's result and
   repairs hold in that mode (D4: +3.1 ps at FF with nothing to mend, so the
   layout was kept as it was).
+
+The derivative uses the functional and shift constraints of the 1.125 GHz
+grade as they are, and needed no constraint of its own.
 
 Global placement depends on the thread count: D3a ran at 4 threads and
 placed with +17.4 ps of setup, while D3 and D4, at the flow's pinned 8
@@ -289,10 +302,38 @@ takes a mode and an extraction of its own. Each change is inert without the
 derivative's settings or environment. R13 was rebuilt from its tree stage
 and G8 from its tree stage through its ECO with the changed scripts, and
 both final DEFs and netlists came out equal byte for byte to those of
-release 1.4. The clean rebuild of section 9 checks all five again.
+release 1.4. The clean rebuild of section 9 checked all five again.
 
-9 Failed or unchecked
-=====================
+9 Clean rebuild
+===============
+
+Run S25 was ``make signoff RELEASE=--release RELEASE_COMPACT=--release``
+from a clean checkout of 7eb5fdb with an empty build folder, and took 165
+minutes while a dry run of the landing check shared the machine for its
+first 25. It rebuilt R13, E1, G8, B1 and F1 with final DEFs and netlists
+equal byte for byte to those of release 1.4's clean rebuild (S21), and D4
+equal byte for byte to the layout of S24. The following table gives its
+verdicts. Every own check and self-test of the six layouts passed.
+
+======================= ======================================================
+Configuration           S25
+======================= ======================================================
+``zaniah`` (R13)        SIGNOFF PASS, 28 checks (lock not applicable, S26)
+``zaniah_eco`` (E1)     SIGNOFF PASS, 30 checks
+``zaniah_1200`` (G8)    SIGNOFF PASS, 30 checks
+``zaniah_spare`` (B1)   SIGNOFF PASS, 30 checks, ``--release``, release true
+``zaniah_metal`` (F1)   SIGNOFF PASS, 30 checks, ``--release``, release true
+``zaniah_compact`` (D4) SIGNOFF PASS, 30 checks, ``--release``, release true
+======================= ======================================================
+
+The locked files were not beside the clean checkout when its first run
+began, so the run of ``zaniah`` judged no lock item, and the lock was laid
+beside it before the run of ``zaniah_eco``. Run S26 repeated the whole
+sign-off of ``zaniah`` on the same build with the lock in place and gave
+``SIGNOFF PASS zaniah: 29 passed``, the lock's three items included.
+
+10 Failed or unchecked
+======================
 
 - D1's spares were broken (section 2) and D1 was not signed off. D2 failed
   the hot-spot check and D3 the view comparison. The run of D3's sign-off
@@ -309,5 +350,10 @@ release 1.4. The clean rebuild of section 9 checks all five again.
 - The hold slack at FF is +4.4 ps, and the floorplan review's case of a scan
   port hold rests on the ECO stage (row FR-9).
 - The floorplan was reviewed on D1 and D2, not before the first layout.
+- A site at the north edge above the keep-out lies 19.42 um from the
+  nearest spare group, beyond the 14.2 um of a full grid (section 2).
+- Congestion was judged from the global router's report of gcells over
+  capacity (1 to 9 per layout, at channel mouths) and its overflow before
+  rerouting; no congestion map was drawn.
 - The SRAM paths, the SRAM power and the IR drop rest on the SRAM's
   typical-only view, as for every release.
