@@ -145,12 +145,45 @@ Bits      Field
 [15:8]    detected-port mask, bit ``p`` for port 1000 + ``p``
 [23:16]   bundle index within the occasion, 0 to 63
 [24]      first bundle of an occasion
+[25]      ``OVERLAP``: 1 when the bundle's PRB offset was moved back by the
+          final-bundle rule, else 0 (layout F2; earlier layouts read 0)
 [55:32]   detection order, slot ``s`` in ``[32+4s+3:32+4s]`` holding the port
           number ``p``, slots from ``D`` on 0
 ========= ================================================================
 
 The bundle index comes from the same count of bundle starts that positions
 the pilots, so a dropped bundle leaves a gap in the indices.
+
+``OVERLAP`` is 1 exactly when ``CARRIER_PRBS`` >= 8 and
+``8 j < CARRIER_PRBS < 8 j + 8``, with ``j`` the header's bundle index and
+``CARRIER_PRBS`` the value that the pilot generator took for the bundle's
+occasion (Zaniah-SIC Specification, section 3.4). Such a bundle is the
+carrier's last eight PRBs and overlaps the bundle before it by
+``8 j + 8 - CARRIER_PRBS`` PRBs, which a demodulator that combines the
+estimates of adjacent bundles needs. The following table gives the cases.
+
+================================== =============================================
+Case                               ``OVERLAP``
+================================== =============================================
+``CARRIER_PRBS`` = 273             1 on bundle 34, 0 on bundles 0 to 33 and on
+                                   any bundle from 35 on
+``CARRIER_PRBS`` a multiple of 8   0 on every bundle
+``CARRIER_PRBS`` = 0 or 1 to 7     0 on every bundle (0 disables the rule, and
+                                   below 8 there is no bundle before the final)
+A bundle dropped before the final  the index counts the dropped bundle, so the
+one                                flag stays on the report of index ``j``
+A new occasion with another        each report follows the ``CARRIER_PRBS`` of
+``CARRIER_PRBS`` while the         its own occasion, also while the previous
+previous occasion's final bundle   occasion's final bundle is waiting or being
+is waiting or being reported       reported
+``CARRIER_PRBS`` = 505 to 511      1 on every bundle from index 63 on, since
+                                   the index saturates at 63
+``rst_n`` or ``lite_rst_n``        ``rst_n`` clears the value that the pilot
+between occasions                  generator holds; an occasion after
+                                   ``lite_rst_n`` takes the applied set's
+                                   default of 0 unless it is written and
+                                   applied again
+================================== =============================================
 
 4.3 Flow control
 ----------------
@@ -204,7 +237,7 @@ The register map is as follows.
 ====== ==================== ====== ============ ========================================
 Offset Name                 Access Reset        Bits
 ====== ==================== ====== ============ ========================================
-0x00   ``ID``               RO     0x5A530102   block identifier and version
+0x00   ``ID``               RO     0x5A530103   block identifier and version
 0x04   ``CONTROL``          WO     0            [0] ``APPLY``, reads 0
 0x08   ``STATUS``           RO     --           [0] core in reset, [1] bundle in flight,
                                                 [2] report in progress
@@ -242,7 +275,9 @@ and only ``rst_n`` clears it.
 Releases 1.0 and 1.1 differ only in their layout, and so do releases 1.2
 and 1.3. Release 1.4 has two layouts. Layout B1 has the register file of
 release 1.2, in which ``IRQ_STATUS[2]`` and ``IRQ_ENABLE[2]`` read 0 and
-ignore writes, and layout F1 adds ``DROP_COUNT_FULL``.
+ignore writes, and layout F1 adds ``DROP_COUNT_FULL``. Layout D4 of release
+1.5 has F1's register file, and layout F2 of release 1.6 adds header bit 25
+(section 4.2) to it; its register file is otherwise D4's.
 
 ======= ============ ==========================================================
 Release ``ID``       Register file
@@ -254,6 +289,8 @@ Release ``ID``       Register file
 1.3     0x5A530101   as release 1.2 (the 1.2 GHz grade)
 1.4 B1  0x5A530101   as release 1.2
 1.4 F1  0x5A530102   as release 1.2, with ``DROP_COUNT_FULL``
+1.5 D4  0x5A530102   as release 1.4 F1 (the compact derivative)
+1.6 F2  0x5A530103   as release 1.4 F1; the header carries ``OVERLAP``
 ======= ============ ==========================================================
 
 5.4 Interrupts
