@@ -899,3 +899,22 @@ Die with its core margin       216.432 x 144.180 um, 31,205 um2
 After the freeze an RTL change needs a reason from a report, a review or a
 failing test, and the landing check holds coverage of lines and branches at
 90% or more.
+
+7.8 Fix F2
+----------
+
+Layout F2 is layout D4 with one change of the report header made from its
+spare cells in the metal layers alone. Header bit 25, ``OVERLAP``, is 1 on a
+bundle whose PRB offset the final-bundle rule of section 3.4 moved back, and
+``ID`` reads 0x5A530103 (Zaniah-SIC Interface, sections 4.2 and 5.3). The
+flag is the pilot generator's final-bundle term, which already positions that
+bundle's pilots. The sequencer captures it beside the first-of-occasion flag
+at the same bundle start, so a report's index and flag come from one pilot
+generator state, and the egress latches it into the header register that D4
+already holds for bit 25, whose D pin was tied low. The new flop is clocked
+with the first-of-occasion flag on ``clk``, has no reset like that flag, and
+joins a ``clk`` chain of 705 flops, which then holds 706, the full load of
+section 6.4. The identifier's bit 0 is the old read bit ORed with the ID
+address. Every cell of D4, fill included, keeps its master and place, and F2
+keeps D4's outline, ports, pins and pin order. F1 and the 1.2 GHz grade do
+not get the change.
