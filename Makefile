@@ -184,8 +184,24 @@ bench-runs:
 # ------------------------------------------------------------------
 # Landing check
 # ------------------------------------------------------------------
-ci: model-check bench-runs place equivalence early check-floorplan check-floorplan-selftest eco-model-check eco-bench-runs \
-    grade-ci pin-shapes-selftest metal-model-check metal-bench-runs metal-equivalence compact-ci
+# The layouts and the benches run as two branches side by side, the
+# layouts at THREADS and the benches on the cores that are left. The
+# benches of releases 1.2 and 1.4 and F1's synthesis with its
+# equivalence are left to make signoff, because the lock holds their
+# RTL, patches and benches.
+CI_BENCH_JOBS ?= $(shell cores=$$(nproc); jobs=$$((cores - $(THREADS) - 1)); echo $$((jobs > 2 ? jobs : 2)))
+
+.PHONY: ci ci-layouts ci-benches
+
+ci:
+	$(MAKE) --no-print-directory --output-sync=recurse -j2 ci-layouts ci-benches
+
+ci-layouts:
+	$(MAKE) --no-print-directory place equivalence early check-floorplan check-floorplan-selftest eco-model-check \
+	  grade-ci pin-shapes-selftest metal-model-check compact-ci
+
+ci-benches:
+	$(MAKE) --no-print-directory model-check bench-runs compact-metal-ci BENCH_JOBS=$(CI_BENCH_JOBS)
 
 # ------------------------------------------------------------------
 # Clock tree, routing and hand-off
@@ -216,6 +232,11 @@ include flow/compact.mk
 include scripts/compact_checks.mk
 
 # ------------------------------------------------------------------
+# Metal-only fix F2 of the compact derivative
+# ------------------------------------------------------------------
+include compact_metal/compact_metal.mk
+
+# ------------------------------------------------------------------
 # Project checks
 # ------------------------------------------------------------------
 include scripts/checks.mk
@@ -232,9 +253,10 @@ feed-points: build/zaniah/final.odb
 
 # Release 1.1 first, then the ECO of release 1.2 on its layout, the
 # 1.2 GHz grade, the spare-cell base on layout E1, the metal-only fix
-# on the base and the compact derivative, whose frozen check starts
-# from the fix. RELEASE=--release judges the base and the fix by the
-# release bars, RELEASE_COMPACT=--release the derivative.
+# on the base, the compact derivative, whose frozen check starts from
+# the fix, and the derivative's metal fix F2. RELEASE=--release judges
+# the base and the fix by the release bars, RELEASE_COMPACT=--release
+# the derivative and RELEASE_CMETAL=--release F2.
 RELEASE ?=
 
 signoff: views feed-points
@@ -243,8 +265,9 @@ signoff: views feed-points
 	$(MAKE) eco-signoff
 	$(MAKE) grade-signoff pin-shapes-selftest
 	$(MAKE) spare-signoff
-	$(MAKE) metal-signoff
+	$(MAKE) metal-signoff metal-equivalence
 	$(MAKE) compact-signoff
+	$(MAKE) compact-metal-signoff
 
 # ------------------------------------------------------------------
 # Pictures
