@@ -796,3 +796,121 @@ FR-20 minor      The plan said the fences have no     The specification lists th
 The review could not check the logic power bound, for which D1 had no
 workload run of its own (S22 later gave 19.42 mW on D2 against 20.96 mW), nor
 the fence change of FR-1 before it was placed.
+
+10 Fix F2 review
+================
+
+Fix F2 adds header bit 25, ``OVERLAP``, and ``ID`` 0x5A530103 to layout D4
+from its spare cells (specification, section 7.8). The request was reviewed
+by working cases through it before it was filed, and the following table
+gives its findings, each with the fix that the request text made.
+
+===== ========== ==================================== ====================================== ====================================
+ID    Severity   Failing case                         Fix                                    Cover
+===== ========== ==================================== ====================================== ====================================
+CF-1  serious    Synthesis keeps constant registers,  The ECO moves that flop's D pin to the F2's ``equiv`` and ``rtl`` (S27),
+                 so D4 holds ``header_q[25]`` of the  new sequencer flop and adds nothing in  and the mapping in F2's record
+                 egress with its D pin tied low and   the egress
+                 its output already in the beat
+                 queue; a
+                 new flop or term in the egress would
+                 leave that flop beside it and fail
+                 ``equiv``, which pairs registers by
+                 name
+CF-2  serious    F2's unlocked patches need their     The landing check runs two branches    the landing check's time before and
+                 bench with mutants and coverage in   side by side and leaves the frozen     after, in the README
+                 the landing check (10.5 minutes for  releases' benches and F1's synthesis
+                 F1's), which would take it to about  to ``make signoff``
+                 35 minutes
+CF-3  minor      The ``ID`` change sets bit 0 of the  The ID term is drawn from the fine     F2's mapping and the bench's ``ID``
+                 read data, which D4, a new           grid over the register file            check
+                 synthesis, serves from no gate of
+                 the release 1.2 ECO
+CF-4  minor      The README has about 410 lines, not  --                                     the README
+                 330
+CF-5  minor      The route steps left out the routing The script sets the layers and runs a  F2's route log and the sign-off's
+                 layers and the full global route     full global route before the           routing check (S27)
+                 that F1's script runs before the     incremental one
+                 incremental one
+===== ========== ==================================== ====================================== ====================================
+
+The plan of the netlist edits was reviewed apart from its author by working
+concrete cases through it on D4's netlist and on a first trial of the plan,
+evaluated from the cells' Liberty functions, with the project's checks and
+gate-level bench runs repeated on the trial. The review ran after the first
+draft of the ECO script had placed that trial, not before the script was
+written. The following table gives every case tried, with the fix or action
+and the run that covers it.
+
+===== ========== ==================================== ====================================== ====================================
+ID    Severity   Failing case                         Fix or action                          Cover
+===== ========== ==================================== ====================================== ====================================
+FP-1  serious    The first bench patch failed on the  The bench and model patches were       the bench, mutants and coverage of
+                 RTL itself: its own guard (an        revised until every run passes on the  F2's patched copy in the landing
+                 occasion start within four cycles of RTL with no error, so the overlap   ch eck and in the clean rebuild
+                 an applied ``CARRIER_PRBS`` change)  run reaches its last step              (S28)
+                 stopped the overlap run at its
+                 eighth error, so its last reset
+                 steps were never checked
+FP-2  minor      The ECO compares endpoints in the    Both modes are timed at SS and FF on   the sign-off's slack check (S27),
+                 functional mode only. The new clock  the sign-off's parasitics, and F2's    ``make compact-metal-paths`` and
+                 sink moves every ``clk`` port budget views are built anew                   ``make compact-metal-views``
+                 by 2.7 ps: hold of ``scan_in[7]``
+                 into ``cancel_largest_q[1]/SI``
+                 falls from 9.0 to 6.0 ps and of
+                 ``scan_en`` into
+                 ``delay_data_q[399]/SE`` from 3.6 to
+                 2.9 ps, both still met (sign-off:
+                 +3.27 ps at SS, S27)
+FP-3  minor      The project's own equivalence job on The sign-off's ``equiv`` and ``rtl``   F2's ``equiv`` and ``rtl`` (S27)
+                 the routed netlist leaves the used   judge F2; the project's job runs on
+                 spare flop unpaired and ends         synthesis and placement only
+                 undecided after 754 s
+FP-4  holds      The final-bundle net against the     --                                     the ECO script's own evaluation
+                 rule over all 32,768 states of the                                          and F2's ``equiv``
+                 carrier and index registers (reset,
+                 carriers 0 to 7, index 63 with
+                 carriers 505 to 511, the occasion
+                 start cycle)
+FP-5  holds      The load select against              --                                     as FP-4
+                 ``bundle_begin_q`` in both states;
+                 FO shares the ungated clock leaf of
+                 ``first_of_occasion_q``
+FP-6  holds      Polarity of the QN-only flops and of --                                     gate-level overlap and cases runs;
+                 the beat queue's bit 25; a mutant                                           F2's gate simulation (S27)
+                 with ``header_q[25]/D`` on FO's QN
+                 fails at the first header
+FP-7  holds      ``header_q[25]`` latches only at the --                                     F2's ``equiv``
+                 report's accept, behind the same
+                 clock gate as the other header bits
+FP-8  holds      The ID term over all 64 read         --                                     the config, review and resets runs
+                 addresses, unmapped words, and a                                            at gate level
+                 read taken with a write
+FP-9  holds      FO joins chain 7 between             --                                     the scan-shift check, chain balance
+                 ``bundle_index_q[4]`` and                                                   and the chains against D4 (C9)
+                 ``load_history_q[6]``, which grows
+                 from 705 to 706 flops and still
+                 inverts; no chain mixes clocks
+FP-10 holds      Hold on the new short paths: FO/SI   --                                     ``make compact-metal-paths`` (C9)
+                 +28.8 ps, FO's own loop +82.9 ps,
+                 the hop +61.0 ps at FF
+FP-11 holds      Frozen figures: components and pins  --                                     F2's ``frozen`` (S27)
+                 byte for byte, 18 nets changed
+                 against 300
+FP-12 holds      The header bit's old tie cell left   --                                     F2's ``structure`` and ``frozen``
+                 on its net without a load                                                   (S27)
+FP-13 holds      Spare and floorplan checks on the    --                                     ``make compact-metal-checks`` (C9)
+                 trial
+FP-14 holds      ``overlap_q`` has no reset; outputs  --                                     the four-state check (C9)
+                 stay known after reset
+FP-15 holds      The rerouted clock leaf: sinks 2.7   --                                     the clock and crossing-skew check
+                 ps later at SS, skew and crossing                                           (C9)
+                 skew equal to D4's
+FP-16 holds      Every rerouted net that toggles in   --                                     the hot-spot check (C9)
+                 the functional mode lies below the
+                 windows that touch the keep-out
+FP-17 holds      Slew, capacitance, fanout, antennas, --                                     the sign-off's electrical and
+                 fanout, Vt mix, utilization and                                             antenna checks (S27), C9
+                 stage use on the trial
+FP-18 holds      The patched copy's model and cases   --                                     ``make compact-metal-model-check``
+===== ========== ==================================== ====================================== ====================================

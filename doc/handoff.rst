@@ -249,3 +249,60 @@ registers of which 45 are clones, drive at most 24 sinks each, scan inputs
 counted (limit 24), and each clone is on a scan chain. Of the 52,671
 standard cells, with taps, fill and decap cells left out, 24.41% are LVT,
 75.59% RVT and none SLVT (limit 32%).
+
+9 Fix F2
+========
+
+``make compact-metal-views`` builds the views of layout F2 under
+``build/zaniah_compact_metal/views/``, with the names, contents and checks of
+section 1. F2 keeps D4's outline, ports, pins and pin order, so its LEF
+abstract equals D4's in size, pins and keep-out (409 pins, M1 to M3 open at
+(65.52, 65.61) um, 2.013 um clear of every obstruction). The netlist holds
+the 760 idle spare cells, the seven used ones and the tie cell that fed
+header bit 25, now without a load. The reference netlist of its equivalence
+check is F2's patched RTL synthesized with the release's script. The
+following table gives the worst differences of the timing models, model
+less block.
+
+============== ============ ============ ============ ============
+Layout         SS setup     SS hold      FF setup     FF hold
+============== ============ ============ ============ ============
+D4             -0.49 ps     -0.53 ps     -0.41 ps     -0.23 ps
+F2             -0.49 ps     -0.53 ps     -0.41 ps     -0.23 ps
+============== ============ ============ ============ ============
+
+The following table is F2's one-page record, from sign-off run S27 and own
+checks C9.
+
+================================ ==================================================
+Item                             F2
+================================ ==================================================
+Configuration, build folder      ``signoff/zaniah_compact_metal.toml``,
+                                 ``build/zaniah_compact_metal``
+Start                            D4's final database, ``build/zaniah_compact``
+Function                         header bit 25 ``OVERLAP``, ``ID`` 0x5A530103
+Spares used                      1 flop, 3 inverters, 1 NAND2, 1 NOR2, 1 AO21 of
+                                 767
+Cells added, moved, removed,     0, 0, 0, 0
+resized
+Nets rerouted                    18 (goal 300 or fewer)
+Sign-off                         SIGNOFF PASS, 29 checks
+Setup, func SS; shift SS         +11.1 ps; +1.15 ns
+Hold, worst (func and shift)     +3.3 ps at SS, +4.4 ps at FF
+Power, logic power, leakage      40.24 mW, 19.16 mW, 0.7964 mW
+Cell area, IR drop               8,646.5 um2, 1.32%
+Crossing skew                    -28.79 ps at SS, -20.98 ps at FF
+Stage use, fanout, SLVT          732.3 ps, 24, 0%
+Standard-cell leakage, TT        0.0230 mW
+================================ ==================================================
+
+The following table gives F2's scan chains. Chain 7 holds the new flop.
+
+================================ ============ =========== ============
+Chains                           Clock        Flops       Polarity
+================================ ============ =========== ============
+0, 1, 3, 4, 6, 9, 10, 12, 13     ``clk``      705 each    inverting
+7                                ``clk``      706         inverting
+2, 5, 8, 11, 14                  ``clk``      706 each    not inverting
+15                               ``lite_clk`` 603         inverting
+================================ ============ =========== ============

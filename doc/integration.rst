@@ -40,7 +40,7 @@ Seventeen cells are added beside the drop count and the register file, among
 them two flip-flops on two scan chains (section 5). The views of E1 lie under
 ``build/zaniah_eco/views/`` with the same names as those of R13 (Zaniah-SIC
 Hand-off Record, section 5), and the figures of this document hold for E1
-where section 12 does not say otherwise.
+where section 13 does not say otherwise.
 
 The 1.2 GHz grade lays out the RTL of release 1.2 anew with ``clk`` at
 1.2 GHz and ``lite_clk`` at 600 MHz. It keeps the outline, ports, pin shapes
@@ -54,7 +54,8 @@ from them in the metal layers alone (layout F1), as section 10 gives.
 
 The compact derivative lays out release 1.4's function anew in a die of
 196.560 x 131.220 um with the same ports, pin sides and pin order, as
-section 11 gives.
+section 11 gives, and fix F2 adds header bit 25 to it in the metal layers
+alone, as section 12 gives.
 
 2 Pins
 ======
@@ -795,7 +796,78 @@ north strip of the larger die, where F1's drop peaks. The hottest 20 um
 window takes 1.437 mW and touches the monitor keep-out (run C8). The SRAM
 power and the IR drop are estimates (section 8.4).
 
-12 Open items
+12 Fix F2
+=========
+
+12.1 Differences
+----------------
+
+Fix F2 is built from ``signoff/zaniah_compact_metal.toml`` in
+``build/zaniah_compact_metal``. It is layout D4 with header bit 25,
+``OVERLAP``, and ``ID`` 0x5A530103 made from seven of its spare cells in the
+metal layers alone (Zaniah-SIC Interface, sections 4.2 and 5.3; Zaniah-SIC
+Specification, section 7.8). A parent that combines the estimates of
+adjacent bundles reads the final bundle's overlap from bit 25 and need not
+recompute it from ``CARRIER_PRBS`` and the index. F1, layout D4 and the 1.2
+GHz grade do not have the bit, which reads 0 there, and keep their ``ID``.
+The following table gives what a parent sees change against D4 and F1.
+
+=============================== ==================== ==================== =========================
+Item                            F1                   D4                   F2
+=============================== ==================== ==================== =========================
+Header bit 25                   0                    0                    ``OVERLAP``
+``ID``                          0x5A530102           0x5A530102           0x5A530103
+Outline, ports, pins, pin order section 2            section 11.2         as D4
+LEF abstract                    section 10.2         section 11.3         as D4 (409 pins, keep-out
+                                                                          open at (65.52, 65.61) um)
+Cells and places                B1's                 D4's                 D4's, fill included
+Timing models, netlist,         F1's                 D4's                 new (section 12.2)
+parasitics
+Scan chains                     section 10.3         section 11.1         section 12.3
+Spares                          69 groups, 19 used   59 groups, none used 59 groups, 7 used
+=============================== ==================== ==================== =========================
+
+12.2 Views and timing
+---------------------
+
+``make compact-metal-views`` builds F2's views under
+``build/zaniah_compact_metal/views/``, with the names, contents and checks of
+those of R13. D4's views must not be used with F2's netlist: the new clock
+sink and the rerouted nets change the parasitics of 18 nets. The models
+differ from the block by at most 0.53 ps. The following table gives the worst
+slacks of F2 in sign-off run S27 beside those of D4 in S24.
+
+================================ ============= =============
+Slack                            F2, S27       D4, S24
+================================ ============= =============
+Setup, functional mode, SS       +11.1 ps      +13.5 ps
+Hold, functional mode, SS        +3.3 ps       +5.9 ps
+Hold, functional mode, FF        +4.4 ps       +4.4 ps
+Setup, shift mode, SS            +1.15 ns      +1.16 ns
+================================ ============= =============
+
+The new sink changes the register that gives ``clk``'s mean arrival, so the
+port budgets move by about 2.7 ps. The worst hold at SS is the scan input
+``scan_in[7]``. Power, leakage and IR drop are D4's within 0.01% (section
+11.4).
+
+12.3 Scan chains
+----------------
+
+The new flop joins chain 7, which grows from 705 to 706 flops. The full load
+stays 706 cycles, and no chain mixes clocks. The following table gives F2's
+chains.
+
+================================ ============ =========== ============
+Chains                           Clock        Flops       Polarity
+================================ ============ =========== ============
+0, 1, 3, 4, 6, 9, 10, 12, 13     ``clk``      705 each    inverting
+7                                ``clk``      706         inverting
+2, 5, 8, 11, 14                  ``clk``      706 each    not inverting
+15                               ``lite_clk`` 603         inverting
+================================ ============ =========== ============
+
+13 Open items
 =============
 
 Sign-off run S8 passed every check that applies to the block, and the
@@ -827,6 +899,12 @@ scan shift, chain balance, X propagation after reset, spares, floorplan,
 standard-cell leakage, and the view check on its abstract and models. Its
 crossing skew leaves 1.2 ps of the 30 ps bound, and its hot spot leads by
 3.7%.
+
+For fix F2, sign-off run S27 passed every check that applies on its layout,
+the frozen check of base layers, ports, pins, pin order and outline against
+D4 included, and every own check passed on it (run C9), with the spares
+counted as used and idle and the paths through each used spare timed in both
+modes at SS and FF.
 
 The following weaknesses remain.
 

@@ -47,6 +47,7 @@ D1    --         2     detailed route    +28.9  0     +2.7   1        0     17,1
 D2    --         2     ECO on D2         +9.7   0     +4.4   1        0     17,086
 D3    8bededc    2     ECO on D3         +8.5   0     +4.1   6        0     --
 D4    f880ec1    2     ECO on D4         +10.2  0     +4.2   9        0     17,073
+F2    c400b95    2     metal ECO on D4   +6.7   0     +4.2   --       0     17,073
 ===== ========== ===== ================= ====== ===== ====== ======== ===== ========
 
 2 Records
@@ -93,6 +94,9 @@ D4    f880ec1    2     ECO on D4         +10.2  0     +4.2   9        0     17,0
   (baseline against R13, idle spares, the hot spot on the window grid, the
   shared output), sign-off runs S22 and S24, own checks C8, the table
   against F1, and the clean rebuild S25 of all six configurations.
+- f2_compact_metal_fix.rst: the metal-only fix F2 on D4 (the landing points
+  in D4, the mapping cell by cell, nets rerouted, the new paths' slack,
+  figures against D4), sign-off run S27 and own checks C9.
 
 Sign-off runs S1 to S5 read the layouts R4 to R8 in turn, S6 and S7 the
 clean rebuild of R8, S8 the layout R13, S9 and S10 the clean rebuild
@@ -104,7 +108,7 @@ five layouts for release 1.4, with the release bars on B1 and F1. S22 read
 the compact derivative's layout D2, S23 (stopped) D3 and S24 D4, and S25 is
 the clean rebuild of all six layouts for release 1.5. S26 repeated the
 whole sign-off of ``zaniah`` on S25's build with the locked files beside the
-checkout, which S25's first run lacked.
+checkout, which S25's first run lacked. S27 read fix F2 on D4.
 WNS, hold and overflow of R7 to R13 are the flow's own figures after
 detailed routing and at global route (edges one track over), and the
 sign-off figures are in the records. From R9 on, the WNS is read before the
@@ -124,8 +128,10 @@ the sign-off's cell area with the SRAMs.
 D1 gives the flow's figures after detailed routing, before the threshold
 swap, with its broken spares. D2 to D4 give the flow's figures after their
 first ECO round on its own extraction, and their area is the sign-off's cell
-area with the SRAMs. Their overflow counts the gcells of the congestion
+area with the SRAMs. F2 gives the flow's figures after its ECO on its own
+extraction, equal to those of D4's final layout on the same extraction. Their overflow counts the gcells of the congestion
 report at global route, where repair rerouting leaves them one track over.
 runs/signoff.csv holds the figures that the last recorded runs wrote: S8
 for ``zaniah``, S11 for ``zaniah_eco``, S16 for ``zaniah_1200``, S19 for
-``zaniah_spare``, S20 for ``zaniah_metal`` and S24 for ``zaniah_compact``.
+``zaniah_spare``, S20 for ``zaniah_metal``, S24 for ``zaniah_compact`` and
+S27 for ``zaniah_compact_metal``.

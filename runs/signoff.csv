@@ -50,6 +50,23 @@ zaniah_compact,setup_slack_ns,0.013466
 zaniah_compact,synth_cells,47670
 zaniah_compact,timed_endpoints,58262
 zaniah_compact,wire_length_um,421042
+zaniah_compact_metal,bench_bundle_cycles,1536
+zaniah_compact_metal,bench_cancel_latency_cycles,20
+zaniah_compact_metal,bench_cycles,12927
+zaniah_compact_metal,bench_decision_latency_cycles,8
+zaniah_compact_metal,cell_area_um2,8646.49
+zaniah_compact_metal,core_area_um2,24395.3
+zaniah_compact_metal,die_area_um2,25792.6
+zaniah_compact_metal,excepted_endpoints,0
+zaniah_compact_metal,exceptions,1
+zaniah_compact_metal,hold_slack_ns,0.003272
+zaniah_compact_metal,logic_power_mw,19.1587
+zaniah_compact_metal,period_ns,0.888889
+zaniah_compact_metal,power_mw,40.2409
+zaniah_compact_metal,setup_slack_ns,0.011051
+zaniah_compact_metal,synth_cells,47472
+zaniah_compact_metal,timed_endpoints,58269
+zaniah_compact_metal,wire_length_um,421162
 zaniah_eco,bench_bundle_cycles,1536
 zaniah_eco,bench_cancel_latency_cycles,20
 zaniah_eco,bench_cycles,12927
