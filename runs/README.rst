@@ -96,7 +96,8 @@ F2    c400b95    2     metal ECO on D4   +6.7   0     +4.2   --       0     17,0
   against F1, and the clean rebuild S25 of all six configurations.
 - f2_compact_metal_fix.rst: the metal-only fix F2 on D4 (the landing points
   in D4, the mapping cell by cell, nets rerouted, the new paths' slack,
-  figures against D4), sign-off run S27 and own checks C9.
+  figures against D4), sign-off run S27, own checks C9 and the clean rebuild
+  S28 of all seven configurations.
 
 Sign-off runs S1 to S5 read the layouts R4 to R8 in turn, S6 and S7 the
 clean rebuild of R8, S8 the layout R13, S9 and S10 the clean rebuild
@@ -108,7 +109,8 @@ five layouts for release 1.4, with the release bars on B1 and F1. S22 read
 the compact derivative's layout D2, S23 (stopped) D3 and S24 D4, and S25 is
 the clean rebuild of all six layouts for release 1.5. S26 repeated the
 whole sign-off of ``zaniah`` on S25's build with the locked files beside the
-checkout, which S25's first run lacked. S27 read fix F2 on D4.
+checkout, which S25's first run lacked. S27 read fix F2 on D4, and S28 is
+the clean rebuild of all seven layouts for release 1.6.
 WNS, hold and overflow of R7 to R13 are the flow's own figures after
 detailed routing and at global route (edges one track over), and the
 sign-off figures are in the records. From R9 on, the WNS is read before the

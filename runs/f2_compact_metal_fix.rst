@@ -233,16 +233,41 @@ spare in both modes at SS and FF, and standard-cell leakage (0.0230 mW at TT
 against 0.0266 mW). The self-tests of the spare check, the spare-scan check
 and the path check each saw their check fail.
 
-8 Failed or unchecked
+8 Clean rebuild
+===============
+
+Run S28 was ``make signoff RELEASE=--release RELEASE_COMPACT=--release
+RELEASE_CMETAL=--release`` from a clean checkout of 46e2777 with an empty
+build folder and the locked files beside it, and took 213 minutes. It
+rebuilt R13, E1, G8, B1, F1 and D4 with final DEFs and netlists equal byte
+for byte to those of release 1.5's clean rebuild (S25), and F2 equal byte for
+byte to S27's layout. The following table gives its verdicts. Every own
+check and self-test of the seven layouts passed, and F2's bench in S28 is
+that of the final patches.
+
+=========================== ===================================================
+Configuration               S28
+=========================== ===================================================
+``zaniah`` (R13)            SIGNOFF PASS, 29 checks, the lock included
+``zaniah_eco`` (E1)         SIGNOFF PASS, 30 checks
+``zaniah_1200`` (G8)        SIGNOFF PASS, 30 checks
+``zaniah_spare`` (B1)       SIGNOFF PASS, 30 checks, ``--release``, release true
+``zaniah_metal`` (F1)       SIGNOFF PASS, 30 checks, ``--release``, release true
+``zaniah_compact`` (D4)     SIGNOFF PASS, 30 checks, ``--release``, release true
+``zaniah_compact_metal``    SIGNOFF PASS, 30 checks, ``--release``, release true
+(F2)
+=========================== ===================================================
+
+9 Failed or unchecked
 =====================
 
 - The plan review (design review, section 10) ran after the first draft of
   the ECO script had made a trial layout, not before the script was written.
 - S27 ran with the bench patch as it stood before its last revision, which
   changed the model and bench patches and not the cases. The final patches
-  passed the bench on F2's RTL and failed it on F1's in separate runs, and
-  passed mutants and coverage in the landing check's run; their sign-off in
-  one whole run is that of the clean rebuild.
+  passed the bench on F2's RTL and failed it on F1's in separate runs,
+  passed mutants and coverage in the landing check's run, and passed the
+  whole sign-off in S28.
 - A second draw of mutants with another seed (26 of 30 and 18 of 20 caught,
   within the bars) left six alive in logic that F2 does not touch
   (``u_sequencer.source_q[1]`` stuck at 0, ``u_ingress.missing_last`` stuck
