@@ -35,6 +35,9 @@ module zaniah_tb;
   localparam logic [7:0] REG_THRESHOLD    = 8'h14;
   localparam logic [7:0] REG_PORT_MASK    = 8'h18;
   localparam logic [7:0] REG_MAX_CANCEL   = 8'h1C;
+  localparam logic [7:0] REG_COEF_0_1     = 8'h20;
+  localparam logic [7:0] REG_COEF_2_3     = 8'h24;
+  localparam logic [7:0] REG_COEF_4       = 8'h28;
   localparam logic [7:0] REG_CINIT_G1_L1  = 8'h40;
   localparam logic [7:0] REG_CANCEL_LAT   = 8'h44;
   localparam logic [7:0] REG_DECISION_LAT = 8'h48;
@@ -959,6 +962,108 @@ module zaniah_tb;
   endtask
 
   // =========================================================================
+  // Flat-channel bundles
+  // =========================================================================
+  // Pilot bits c(0) to c(95) of one c_init (specification, section 3.3)
+  function automatic logic [95:0] pilot_sequence(input logic [30:0] c_init);
+    logic [30:0] x1;
+    logic [30:0] x2;
+    logic [95:0] bits;
+    x1 = 31'd1;
+    x2 = c_init;
+    for (int n = 0; n < 1696; n++) begin
+      if (n >= 1600)
+        bits[n - 1600] = x1[0] ^ x2[0];
+      x1 = {x1[3] ^ x1[0], x1[30:1]};
+      x2 = {x2[3] ^ x2[2] ^ x2[1] ^ x2[0], x2[30:1]};
+    end
+    return bits;
+  endfunction
+
+  // An occasion's first bundle with one flat channel per port on all four
+  // antennas, run from records built here. FIRST_CRB, CARRIER_PRBS and every
+  // CINIT must be 0 and the coefficients at their defaults, so that each
+  // estimate equals its channel and each cancellation is exact. The report
+  // then holds the channels in detection order and a residual energy of 0
+  // (specification, sections 4.3 to 4.7).
+  task automatic flat_case(input string name, input int channel_i [8], input int channel_q [8],
+                           input int order [$]);
+    logic [95:0]  pilot;
+    logic [127:0] word;
+    logic [31:0]  estimate;
+    int           index, symbol, k, i, kprime, a, b, w, y_i, y_q, stopped;
+
+    for (int r = 0; r < case_filled; r++)
+      records[r] = {REC_EMPTY, 132'h0};
+    pilot = pilot_sequence(31'd0);
+    index = 0;
+
+    // Beats in stream order (specification, sections 3.1 to 3.3)
+    for (int beat = 0; beat < BUNDLE_BEATS; beat++) begin
+      symbol = beat / 96;
+      k      = beat % 96;
+      i      = k / 2;
+      kprime = i % 2;
+      a      = pilot[2 * i] ? -1 : 1;
+      b      = pilot[2 * i + 1] ? -1 : 1;
+      y_i    = 0;
+      y_q    = 0;
+      for (int p = 0; p < 8; p++) begin
+        if (((p >> 1) & 1) == k % 2) begin
+          w   = (((kprime & p) ^ (symbol & (p >> 2))) & 1) != 0 ? -1 : 1;
+          y_i = y_i + w * (a * channel_i[p] - b * channel_q[p]);
+          y_q = y_q + w * (b * channel_i[p] + a * channel_q[p]);
+        end
+      end
+      if (y_i < -32768 || y_i > 32767 || y_q < -32768 || y_q > 32767)
+        fail($sformatf("%s: beat %0d does not fit in 16 bits", name, beat));
+      word = {4{y_q[15:0], y_i[15:0]}};
+      records[index++] = {REC_BEAT, (beat == 0) ? 2'b11 : 2'b00, beat == BUNDLE_BEATS - 1, 1'b0, word};
+    end
+
+    // Header and residual energy (interface, sections 4.1 and 4.2)
+    word = '0;
+    word[7:0] = 8'(order.size());
+    word[24]  = 1'b1;
+    foreach (order[s]) begin
+      word[8 + order[s]]    = 1'b1;
+      word[32 + 4 * s +: 4] = 4'(order[s]);
+    end
+    records[index++] = {REC_EXPECT, 2'b01, 1'b0, 1'b0, word};
+    records[index++] = {REC_EXPECT, 2'b00, order.size() == 0, 1'b0, 128'h0};
+
+    // Estimates in detection order
+    foreach (order[s]) begin
+      estimate = {channel_q[order[s]][15:0], channel_i[order[s]][15:0]};
+      for (int n = 0; n < 24; n++)
+        records[index++] = {REC_EXPECT, 2'b00, s == order.size() - 1 && n == 23, 1'b0, {4{estimate}}};
+    end
+    records[index] = {REC_END, 132'h0};
+
+    case_name     = name;
+    case_end      = index;
+    case_filled   = index + 1;
+    expect_final  = index - 1;
+    case_deadline = cycle + 64'd20000 + 64'd4000 + 64'd8 * BUNDLE_BEATS;
+    $display("case %s: %0d records, 1 bundles, built by the bench", name, index);
+    begin_case();
+    drive_case(0, 1'b0, 1'b0, stopped);
+    finish_case();
+  endtask
+
+  // Strongest eligible port first, the lower port on equal energy
+  // (specification, section 4.5). 1007 reaches an energy of 34,560,000 and
+  // 1000 and 1001 tie at 34,329,984, so 1007 leads by less than 2^25 and the
+  // tied energies have bit 7 set. The expected order is 1007, 1000, 1001.
+  task automatic port_order_case();
+    int channel_i [8] = '{9568, 0, 0, 0, 0, 0, 0, 9600};
+    int channel_q [8] = '{0, 9568, 0, 0, 0, 0, 0, 0};
+    both_resets();
+    cycles(4);
+    flat_case("port_order", channel_i, channel_q, '{7, 0, 1});
+  endtask
+
+  // =========================================================================
   // Test: sustained workload
   // =========================================================================
   task automatic test_workload();
@@ -987,6 +1092,24 @@ module zaniah_tb;
     start_up();
     foreach (names[i])
       fresh_case(names[i]);
+    threshold_edges();
+    port_order_case();
+  endtask
+
+  // Reruns two cases with THRESHOLD at the edge of one of their decisions,
+  // so that each must still give its own reports. The energies come from
+  // the reference model: band_edges stops at port 1001 with E = 40, and
+  // eight_ports detects port 1007 with E = 2,914,587.
+  task automatic threshold_edges();
+    string       names [2]      = '{"band_edges", "eight_ports"};
+    logic [31:0] thresholds [2] = '{32'd40, 32'd2914586};
+    foreach (names[i]) begin
+      both_resets();
+      cycles(4);
+      // Specification, section 4.5: a port is detected only when E_p > THRESHOLD
+      reg_write(REG_THRESHOLD, thresholds[i]);
+      run_case(names[i]);
+    end
   endtask
 
   // =========================================================================
@@ -1006,6 +1129,48 @@ module zaniah_tb;
   // =========================================================================
   // Test: design review cases
   // =========================================================================
+  // A start beat with tlast inside an open bundle drops the open bundle
+  // and its own one-beat bundle.
+  task automatic start_with_last_in_bundle();
+    both_resets();
+    cycles(4);
+    offer_beats(3, 2'b11);
+    offer_now(2'b01, 1'b1);
+    cycles(8);
+    // Interface, section 3.3
+    reg_check(REG_DROP_COUNT, 32'h2, "after a start beat with tlast inside an open bundle");
+  endtask
+
+  // Sixteen dropped starts move max_cancel_0 to bundle index 16. With no
+  // detection the report holds only the header and the residual energies
+  // of the input, so the case's own beats stay valid apart from the index.
+  task automatic late_bundle_index();
+    localparam int DROPPED_STARTS = 16;
+    int first_beat, header, stopped;
+
+    both_resets();
+    cycles(4);
+    load_case("max_cancel_0");
+    begin_case();
+    drive_case(0, 1'b1, 1'b1, first_beat);
+    header = next_expect(0);
+    if (records[first_beat][131:130] != 2'b11 || records[header][130] !== 1'b1
+        || records[header][23:0] != 24'h000000)
+      fail("max_cancel_0 no longer opens with an occasion and a report without detections");
+
+    // Specification, section 3.4, and interface, section 3.3
+    for (int i = 0; i < DROPPED_STARTS; i++)
+      send_beat(i == 0 ? 2'b11 : 2'b01, 1'b1, filler(i));
+    records[first_beat][131:130] = 2'b01;
+
+    // Interface, section 4.2
+    records[header][24]    = 1'b0;
+    records[header][23:16] = 8'(DROPPED_STARTS);
+
+    drive_case(first_beat, 1'b1, 1'b0, stopped);
+    finish_case();
+  endtask
+
   task automatic test_review();
     start_up();
 
@@ -1021,6 +1186,10 @@ module zaniah_tb;
     fresh_case("cover_wf");
     fresh_case("cover_wt");
     ready_policy = READY_ALWAYS;
+
+    // Framing and bundle position beyond the cases
+    start_with_last_in_bundle();
+    late_bundle_index();
   endtask
 
   // =========================================================================
@@ -1132,6 +1301,45 @@ module zaniah_tb;
     finish_case();
   endtask
 
+  // Every core setting is changed and applied once the load pass of
+  // eight_ports has ended, while its six passes run. The report must be
+  // that of the settings copied at the load pass.
+  task automatic apply_in_flight();
+    int stopped, done_before;
+
+    both_resets();
+    cycles(4);
+    load_case("eight_ports");
+    begin_case();
+    done_before = bundles_done;
+    fork
+      drive_case(0, 1'b0, 1'b0, stopped);
+      begin
+        while (!beats_started)
+          @(negedge clk);
+        reg_write(REG_THRESHOLD, 32'hFFFFFFFF);
+        reg_write(REG_PORT_MASK, 32'h000000FF);
+        reg_write(REG_MAX_CANCEL, 32'h00000000);
+        reg_write(REG_COEF_0_1, 32'h03C003C0);
+        reg_write(REG_COEF_2_3, 32'h01FF01FF);
+        reg_write(REG_COEF_4, 32'h000003C0);
+
+        // s_axis_tready rises only once the load pass has ended
+        while (bundles_done == done_before)
+          @(negedge clk);
+        while (s_axis_tready !== 1'b1)
+          @(negedge clk);
+
+        // Interface, section 5.2
+        reg_write(REG_CONTROL, 32'h1);
+        if (case_reports != 0)
+          fail("eight_ports reported before its APPLY in flight was answered");
+      end
+    join
+    finish_case();
+    restore_registers();
+  endtask
+
   task automatic test_config();
     start_up();
     check_register_access();
@@ -1147,6 +1355,7 @@ module zaniah_tb;
     restore_registers();
     hammer_case(1'b1);
     fresh_case("config_phases");
+    apply_in_flight();
   endtask
 
   // =========================================================================
@@ -1560,6 +1769,47 @@ module zaniah_tb;
     run_case("staged_unapplied");
   endtask
 
+  // The first beat of staged_unapplied is taken at the first lite_clk
+  // edge that samples lite_rst_n low (lead 0) or one clk cycle before it
+  // (lead 1). Its staged set is never applied, so the applied set holds
+  // its defaults before and after the reset, and the occasion must take
+  // them in either placement.
+  task automatic occasion_against_lite_reset(input int lead);
+    int first_beat, stopped;
+
+    both_resets();
+    cycles(4);
+    load_case("staged_unapplied");
+    begin_case();
+    drive_case(0, 1'b1, 1'b1, first_beat);
+    if (records[first_beat][131:130] != 2'b11)
+      fail("staged_unapplied does not open with a tuser = 3 beat");
+
+    if (lead == 0) before_lite_edge(); else lite_sync();
+    s_axis_tdata  = records[first_beat][127:0];
+    s_axis_tuser  = records[first_beat][131:130];
+    s_axis_tlast  = records[first_beat][129];
+    s_axis_tvalid = 1'b1;
+    if (lead == 0)
+      lite_rst_n = 1'b0;
+    @(negedge clk);
+    s_axis_tvalid = 1'b0;
+    if (!e_s_fire)
+      fail("first beat of staged_unapplied not taken at once");
+    if (lead != 0)
+      lite_rst_n = 1'b0;
+
+    // Interface, section 5.2, and specification, section 3.4
+    fork
+      begin
+        cycles(RESET_CYCLES);
+        lite_rst_n = 1'b1;
+      end
+      drive_case(first_beat + 1, 1'b1, 1'b0, stopped);
+    join
+    finish_case();
+  endtask
+
   task automatic test_resets();
     int shifts [6] = '{-8, -7, -4, 0, 1, 2};
     start_up();
@@ -1578,6 +1828,8 @@ module zaniah_tb;
       apply_against_core_reset(shifts[i]);
     for (int count = 2; count <= 6; count++)
       apply_against_lite_reset(count);
+    for (int lead = 0; lead < 2; lead++)
+      occasion_against_lite_reset(lead);
   endtask
 
   // =========================================================================
