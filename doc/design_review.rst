@@ -826,8 +826,10 @@ CF-3  minor      The ``ID`` change sets bit 0 of the  The ID term is drawn from 
                  read data, which D4, a new           grid over the register file            check
                  synthesis, serves from no gate of
                  the release 1.2 ECO
-CF-4  minor      The README has about 410 lines, not  --                                     the README
-                 330
+CF-4  minor      The README has about 410 lines, not  The README keeps the status, one table the README
+                 330                                  of targets and the use; the history    and the Zaniah-SIC Release Record
+                                                      and the notes of every release moved
+                                                      to the release record
 CF-5  minor      The route steps left out the routing The script sets the layers and runs a  F2's route log and the sign-off's
                  layers and the full global route     full global route before the           routing check (S27)
                  that F1's script runs before the     incremental one
@@ -847,7 +849,7 @@ ID    Severity   Failing case                         Fix or action             
 ===== ========== ==================================== ====================================== ====================================
 FP-1  serious    The first bench patch failed on the  The bench and model patches were       the bench, mutants and coverage of
                  RTL itself: its own guard (an        revised until every run passes on the  F2's patched copy in the landing
-                 occasion start within four cycles of RTL with no error, so the overlap   ch eck and in the clean rebuild
+                 occasion start within four cycles of RTL with no error, so the overlap   check and in the clean rebuild
                  an applied ``CARRIER_PRBS`` change)  run reaches its last step              (S28)
                  stopped the overlap run at its
                  eighth error, so its last reset
@@ -913,4 +915,46 @@ FP-17 holds      Slew, capacitance, fanout, antennas, --                        
                  fanout, Vt mix, utilization and                                             antenna checks (S27), C9
                  stage use on the trial
 FP-18 holds      The patched copy's model and cases   --                                     ``make compact-metal-model-check``
+===== ========== ==================================== ====================================== ====================================
+
+11 Testbench closure review
+===========================
+
+Release 1.7 closes gaps of the testbench that further mutant draws found,
+with the RTL, its patches and every layout unchanged. The request was
+reviewed by working cases through it before it was filed, and the
+following table gives its findings, each with the fix that the request
+text made.
+
+===== ========== ==================================== ====================================== ====================================
+ID    Severity   Failing case                         Fix                                    Cover
+===== ========== ==================================== ====================================== ====================================
+CB-1  serious    A new check that fails on the RTL    A check that fails on the RTL stays    the sign-off of every configuration
+                 stays in every configuration's bench in, is listed in ``tb/pending`` with   and the README's status
+                 through the patches, and with no     its figure, and release 1.7 is then
+                 mutant on every run must pass, so    stated with the open run as not
+                 the bench, gate-level and mutant     signed off while release 1.6 stays
+                 checks fail and no configuration     the signed-off release; the other
+                 could reach SIGNOFF PASS             draws are then measured without it
+CB-2  serious    The workload run shares the case     The workload run drives the ports      ``bench_cycles`` and ``power_mw`` of
+                 driver and the register reads at     cycle for cycle as in release 1.6;     every configuration against the run
+                 each case's end with the other runs, new checks reached by it are passive  table
+                 and the power figure counts the      port monitors, and both figures are
+                 whole run, so a read added there     compared exactly
+                 moves ``bench_cycles`` and
+                 ``power_mw`` (R13 lies 0.02 mW
+                 inside its goal)
+CB-3  serious    F2's cases patch rewrites the whole  The model, cases and bench patches     each copy's patch step and case
+                 case table of the cases, so one new  are re-based together, and the case    check, in the landing check and in
+                 case stops F2's copy, synthesis,     generator's check runs in every copy   ``make signoff``
+                 landing part and sign-off
+CB-4  serious    Two new main runs and one more in    The whole chain of benches gains at    the design check of every
+                 F1's patch give F2 thirteen runs,    most two runs                          configuration
+                 over the limit of twelve
+CB-5  minor      A change of the main bench reaches   The landing check runs E1's and F1's   the landing check
+                 E1, B1, G8, F1 and D4 through the    bench runs while the bench is out of
+                 patched copies, so a landing check   the lock
+                 that ran their benches only on a
+                 patch change would first see a wrong
+                 expectation in the clean rebuild
 ===== ========== ==================================== ====================================== ====================================
