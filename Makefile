@@ -172,12 +172,12 @@ model-check:
 	python3 model/test_model.py
 	python3 model/gen_cases.py --check
 
-# The bench on the RTL, with its mutants, in a folder of its own
+# The bench on the RTL, with its mutants and coverage, in a folder of
+# its own
 bench:
-	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/bench -j $(THREADS)
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/bench -j $(BENCH_JOBS)
 
-# Release 1.1's RTL and bench are frozen, so the landing check runs its
-# bench without mutants and coverage, which the whole sign-off keeps.
+# The bench runs alone, without mutants and coverage
 bench-runs:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench -j $(BENCH_JOBS)
 
@@ -186,22 +186,27 @@ bench-runs:
 # ------------------------------------------------------------------
 # The layouts and the benches run as two branches side by side, the
 # layouts at THREADS and the benches on the cores that are left. The
-# benches of releases 1.2 and 1.4 and F1's synthesis with its
-# equivalence are left to make signoff, because the lock holds their
-# RTL, patches and benches.
+# benches branch runs the main bench and F2's bench, each with its
+# mutants and coverage; the bench runs of E1's and F1's patched copies,
+# which carry every change of the main bench, follow the layouts on
+# their cores. F1's synthesis with its equivalence is left to make
+# signoff, because the lock holds its RTL patch.
 CI_BENCH_JOBS ?= $(shell cores=$$(nproc); jobs=$$((cores - $(THREADS) - 1)); echo $$((jobs > 2 ? jobs : 2)))
 
 .PHONY: ci ci-layouts ci-benches
 
+# The patched copies are made first, since both branches read them.
 ci:
+	$(MAKE) --no-print-directory $(ECO_SRC)/design.json $(METAL_SRC)/design.json $(CMETAL_SRC)/design.json
 	$(MAKE) --no-print-directory --output-sync=recurse -j2 ci-layouts ci-benches
 
 ci-layouts:
 	$(MAKE) --no-print-directory place equivalence early check-floorplan check-floorplan-selftest eco-model-check \
 	  grade-ci pin-shapes-selftest metal-model-check compact-ci
+	$(MAKE) --no-print-directory eco-bench-runs metal-bench-runs BENCH_JOBS=$(THREADS)
 
 ci-benches:
-	$(MAKE) --no-print-directory model-check bench-runs compact-metal-ci BENCH_JOBS=$(CI_BENCH_JOBS)
+	$(MAKE) --no-print-directory model-check bench compact-metal-ci BENCH_JOBS=$(CI_BENCH_JOBS)
 
 # ------------------------------------------------------------------
 # Clock tree, routing and hand-off
@@ -256,11 +261,14 @@ feed-points: build/zaniah/final.odb
 # on the base, the compact derivative, whose frozen check starts from
 # the fix, and the derivative's metal fix F2. RELEASE=--release judges
 # the base and the fix by the release bars, RELEASE_COMPACT=--release
-# the derivative and RELEASE_CMETAL=--release F2.
+# the derivative and RELEASE_CMETAL=--release F2. RELEASE_MAIN=--release
+# judges release 1.1's layout R13 with the main bench by the release
+# bars.
 RELEASE ?=
+RELEASE_MAIN ?=
 
 signoff: views feed-points
-	$(SIGNOFF)
+	$(SIGNOFF) $(RELEASE_MAIN)
 	$(MAKE) checks checks-selftest
 	$(MAKE) eco-signoff
 	$(MAKE) grade-signoff pin-shapes-selftest
