@@ -25,7 +25,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
  Latencies                 ``CANCEL_LATENCY`` and ``DECISION_LATENCY`` read
                            the model's values when a case ends, and at most
                            30 and 10 after every case
-@@ -79,14 +81,20 @@
+@@ -79,6 +81,11 @@
                              first-cycle accesses, count changes against  interface 5.2, 5.4,     ``lite_rst_n``, no interrupt invented or lost,
                              reset edges in both ``clk`` phases, APPLY    DR-3, DR-4, DR-5        APPLY kept by ``rst_n``, no response to an
                              against both resets                                                  APPLY that ``lite_rst_n`` drops
@@ -36,19 +36,22 @@ diff -ru a/tb/README.rst b/tb/README.rst
 +                            at the top
  =========================== ============================================ ======================= ==============================================
  
- Every run prints ``FIGURE cancel_latency_cycles``, ``FIGURE
+ The cases, review, config and resets runs end with the directed checks of
+@@ -111,9 +118,10 @@
  decision_latency_cycles`` and ``FIGURE cycles``. The last line is
  ``BENCH PASS`` only when every check passed.
  
--The seven runs simulated for 1.3 s and 2.4 s together in two sign-off
--Verilator runs of the bench of commit fdd5781, against a budget of 40 s.
-+The eight runs simulated for 6.1 s together in a sign-off Verilator run on
-+the RTL of release 1.2, 4.7 s of it in the 990,877 cycles of the drop_count
-+run, against a budget of 40 s for each run.
- ``runs.txt`` may hold at most twelve runs.
+-The seven runs simulated for 1.3 s together in the sign-off's Verilator
+-run of the bench (run T2), against a budget of 40 s. ``runs.txt`` may hold
+-at most twelve runs.
++The eight runs simulated for 5.9 s together in the sign-off's Verilator run
++of the bench on the RTL of release 1.2 (run T2), 4.5 s of it in the 990,877
++cycles of the drop_count run, against a budget of 40 s for each run.
++``runs.txt`` may hold at most twelve runs.
  
  3 Reset tests
-@@ -135,7 +143,130 @@
+ =============
+@@ -161,7 +169,130 @@
  every staged register must read its default, and ``staged_unapplied`` must
  give reports of the applied defaults.
  
@@ -180,7 +183,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
  =========
  
  Verilator builds and runs the testbench from the project's root:
-@@ -146,10 +277,11 @@
+@@ -172,10 +303,11 @@
         -Mdir build/tb/obj tb/zaniah_tb.sv rtl/*.v sim/*.v
     build/tb/obj/Vzaniah_tb +test=workload +period_ns=0.888889
  
@@ -195,11 +198,10 @@ diff -ru a/tb/README.rst b/tb/README.rst
  ==================
  
  The mutant check draws with seed 1. Sign-off run S2 left six survivors. In
-@@ -215,3 +347,19 @@
- visible at the ports. Whether ``m_axis_tready`` held low spans the next
- bundle's first decision is likewise not observable, so the report-stall case
- rests on bit-exact reports.
-+
+@@ -347,3 +479,18 @@
+ copied when the beat is accepted (Zaniah-SIC Interface, section 5.2). No
+ check tests that window, and ``occasion_against_lite_reset`` is placed so
+ that it does not depend on it.
 +The drop_count run does not reach the wrap of ``REPORT_COUNT``. Every report
 +needs at least 384 cycles, 192 for its beats and 192 for its load pass, so
 +65,536 reports would take more than 25 million cycles. The run checks instead
@@ -234,7 +236,7 @@ diff -ru a/tb/zaniah_tb.sv b/tb/zaniah_tb.sv
  
    localparam logic [3:0] REC_END    = 4'h0;
    localparam logic [3:0] REC_WRITE  = 4'h1;
-@@ -41,6 +42,9 @@
+@@ -44,6 +45,9 @@
    localparam logic [7:0] REG_REPORT_COUNT = 8'h4C;
    localparam logic [7:0] REG_DROP_COUNT   = 8'h50;
  
@@ -244,7 +246,7 @@ diff -ru a/tb/zaniah_tb.sv b/tb/zaniah_tb.sv
    localparam logic [1:0] RESP_OKAY   = 2'b00;
    localparam logic [1:0] RESP_SLVERR = 2'b10;
  
-@@ -139,6 +143,7 @@
+@@ -142,6 +146,7 @@
    // Run state
    // =========================================================================
    string        test_name      = "cases";
@@ -252,7 +254,7 @@ diff -ru a/tb/zaniah_tb.sv b/tb/zaniah_tb.sv
    int           seed           = 1;
    real          period_ns      = 0.888889;
    longint       cycle          = 0;
-@@ -304,7 +309,7 @@
+@@ -307,7 +312,7 @@
      int    accesses;
      for (int i = 0; i < case_filled; i++)
        records[i] = {REC_EMPTY, 132'h0};
@@ -261,7 +263,7 @@ diff -ru a/tb/zaniah_tb.sv b/tb/zaniah_tb.sv
      $readmemh(path, records);
      case_name   = name;
      case_end    = -1;
-@@ -475,17 +480,25 @@
+@@ -478,17 +483,25 @@
    // complete bundle no beat may be accepted for 192 cycles, because the load
    // pass copies one element per cycle and tready stays low until it ends.
    int           drop_count      = 0;
@@ -288,7 +290,7 @@ diff -ru a/tb/zaniah_tb.sv b/tb/zaniah_tb.sv
        ingress_open = 1'b0;
      end
    endfunction
-@@ -502,7 +515,7 @@
+@@ -505,7 +518,7 @@
          end
        end else if (e_s_user[0]) begin
          if (ingress_open)
@@ -297,7 +299,7 @@ diff -ru a/tb/zaniah_tb.sv b/tb/zaniah_tb.sv
          ingress_start(e_s_last);
        end else if (ingress_open) begin
          if (ingress_beat == BUNDLE_BEATS - 1) begin
-@@ -511,11 +524,11 @@
+@@ -514,11 +527,11 @@
              bundle_done  = cycle;
              bundles_done = bundles_done + 1;
            end else begin
@@ -311,7 +313,7 @@ diff -ru a/tb/zaniah_tb.sv b/tb/zaniah_tb.sv
          end else begin
            ingress_beat = ingress_beat + 1;
          end
-@@ -744,7 +757,7 @@
+@@ -747,7 +760,7 @@
    // =========================================================================
    function automatic logic [31:0] reg_default(input logic [7:0] address);
      case (address)
@@ -320,7 +322,7 @@ diff -ru a/tb/zaniah_tb.sv b/tb/zaniah_tb.sv
        8'h14:   return 32'h00100000;
        8'h1C:   return 32'h00000006;
        8'h20:   return 32'h00660066;
-@@ -1581,11 +1594,396 @@
+@@ -1833,11 +1846,396 @@
    endtask
  
    // =========================================================================
@@ -717,7 +719,7 @@ diff -ru a/tb/zaniah_tb.sv b/tb/zaniah_tb.sv
      random_stream = 32'h9E3779B9 ^ (seed * 32'h01000193);
      random_output = 32'h7F4A7C15 ^ (seed * 32'h00010DCD);
      random_lite   = 32'h94D049BB ^ (seed * 32'h000B5297);
-@@ -1598,6 +1996,7 @@
+@@ -1850,6 +2248,7 @@
        "review":       test_review();
        "config":       test_config();
        "resets":       test_resets();
