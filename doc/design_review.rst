@@ -849,7 +849,7 @@ ID    Severity   Failing case                         Fix or action             
 ===== ========== ==================================== ====================================== ====================================
 FP-1  serious    The first bench patch failed on the  The bench and model patches were       the bench, mutants and coverage of
                  RTL itself: its own guard (an        revised until every run passes on the  F2's patched copy in the landing
-                 occasion start within four cycles of RTL with no error, so the overlap   check and in the clean rebuild
+                 occasion start within four cycles of RTL with no error, so the overlap      check and in the clean rebuild
                  an applied ``CARRIER_PRBS`` change)  run reaches its last step              (S28)
                  stopped the overlap run at its
                  eighth error, so its last reset
@@ -937,10 +937,10 @@ CB-1  serious    A new check that fails on the RTL    A check that fails on the 
                  checks fail and no configuration     the signed-off release; the other
                  could reach SIGNOFF PASS             draws are then measured without it
 CB-2  serious    The workload run shares the case     The workload run drives the ports      ``bench_cycles`` and ``power_mw`` of
-                 driver and the register reads at     cycle for cycle as in release 1.6;     every configuration against the run
-                 each case's end with the other runs, new checks reached by it are passive  table
-                 and the power figure counts the      port monitors, and both figures are
-                 whole run, so a read added there     compared exactly
+                 driver and the register reads at the cycle for cycle as in release 1.6;     every configuration against the run
+                 end of each case with the other      new checks reached by it are passive   table
+                 runs, and the power figure counts    port monitors, and both figures are
+                 the whole run, so a read added there compared exactly
                  moves ``bench_cycles`` and
                  ``power_mw`` (R13 lies 0.02 mW
                  inside its goal)

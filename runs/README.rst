@@ -98,6 +98,11 @@ F2    c400b95    2     metal ECO on D4   +6.7   0     +4.2   --       0     17,0
   in D4, the mapping cell by cell, nets rerouted, the new paths' slack,
   figures against D4), sign-off run S27, own checks C9 and the clean rebuild
   S28 of all seven configurations.
+- t1_testbench_closure.rst: the testbench closure of release 1.7 (mutant
+  draws T1 before and T3 after the new checks, each survivor's cause and
+  answer, the re-based bench patches and their runs T2 on the RTL before
+  each fix, F1's drops against both resets), and the clean rebuild S29 of
+  all seven configurations with own checks C10.
 
 Sign-off runs S1 to S5 read the layouts R4 to R8 in turn, S6 and S7 the
 clean rebuild of R8, S8 the layout R13, S9 and S10 the clean rebuild
@@ -110,7 +115,10 @@ the compact derivative's layout D2, S23 (stopped) D3 and S24 D4, and S25 is
 the clean rebuild of all six layouts for release 1.5. S26 repeated the
 whole sign-off of ``zaniah`` on S25's build with the locked files beside the
 checkout, which S25's first run lacked. S27 read fix F2 on D4, and S28 is
-the clean rebuild of all seven layouts for release 1.6.
+the clean rebuild of all seven layouts for release 1.6. S29 is the clean
+rebuild of all seven layouts for release 1.7, whose layouts are those of
+release 1.6 and whose benches are new; T1 to T3 are its bench and mutant
+runs, which build no layout.
 WNS, hold and overflow of R7 to R13 are the flow's own figures after
 detailed routing and at global route (edges one track over), and the
 sign-off figures are in the records. From R9 on, the WNS is read before the
