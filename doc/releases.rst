@@ -27,11 +27,14 @@ Release Commit   Layouts      ``ID``       Sign-off runs        Clean rebuild
                               0x5A530102
 1.5     7eb5fdb  D4           0x5A530102   S24, C8              S25, lock run S26
 1.6     46e2777  F2           0x5A530103   S27, C9              S28
+1.7     44b0d4e  as 1.6       as 1.6       T1 to T3             S29
 ======= ======== ============ ============ ==================== ======================
 
 Some limits hold for every release. Two mutants of the sign-off's draw
 survive within its bars, for the reasons given in the Zaniah-SIC Testbench,
-section 5, and neither is proved equivalent. The power, the IR drop and the
+section 5, and neither is proved equivalent. From release 1.7 on, the same
+section gives the reasoning for the survivors of the draws with seeds 2 to
+6. The power, the IR drop and the
 SRAM path figures rest on the SRAM's typical-only abstract model and are
 estimates (Zaniah-SIC Integration Notes, section 8.4).
 
@@ -425,3 +428,61 @@ plan review ran after the script's first draft had made a trial layout, the
 time before the change was measured on a shared machine, and a second draw
 of mutants on F2's copy left six alive in logic that F2 does not touch. The
 record of F2 lists what else failed or went unchecked.
+
+9 Release 1.7
+=============
+
+9.1 Change and sign-off
+-----------------------
+
+Release 1.7 is commit 44b0d4e. It closes gaps of the testbench that the
+mutant draws with seeds 2 to 6 found, with the RTL, the RTL patches of E1,
+F1 and F2, the constraints, the flow scripts and every layout of release
+1.6. Six directed checks at the ends of the cases, review, config and
+resets runs kill eight of the 31 survivors of those draws on the main RTL,
+and the test plan gives the reasoning for the other 23 (Zaniah-SIC
+Testbench, section 5). The bench patches of E1, F1 and F2 were re-based on
+the new bench, and F1's drop_full run gains drops against both resets. No
+run was added, so F2's copy keeps ten. The draws, each survivor's answer
+and the patches' runs on the RTL before each fix are given in the record of
+T1 to T3 (Zaniah-SIC Runs), and the review of the request in the Zaniah-SIC
+Design Review, section 11.
+
+``make signoff RELEASE=--release RELEASE_COMPACT=--release
+RELEASE_CMETAL=--release RELEASE_MAIN=--release`` from a clean checkout of
+44b0d4e with an empty build folder and the locked files in place took 222
+minutes (run S29). It rebuilt R13, E1, G8, B1, F1, D4 and F2 with final DEFs
+and netlists equal byte for byte to those of release 1.6, and gave
+``SIGNOFF PASS`` on all seven configurations, R13, B1, F1, D4 and F2 by the
+release bars (release true). ``bench_cycles`` (12,927) and ``power_mw`` of
+every configuration equal release 1.6's, coverage and the sign-off draw's
+mutants are unchanged, and every own check and self-test passed (run C10).
+``signoff lock`` passed and ``signoff/pending`` was empty.
+
+9.2 Landing check
+-----------------
+
+While the bench and its patches are out of the lock, the landing check runs
+the main bench with mutants and coverage and the bench runs of E1 and F1
+beside F2's bench with mutants and coverage. The following table gives its
+time on 15 cores.
+
+============ ======== ================================================ ==========
+Check        Commit   Machine                                          Time
+============ ======== ================================================ ==========
+Before       a03fa50  idle                                             14.2 min
+After        44b0d4e  idle                                             34.9 min
+============ ======== ================================================ ==========
+
+9.3 Open and unchecked
+----------------------
+
+The landing check misses its aim of about 20 minutes, because the main
+bench and F2's bench, each with mutants, run one after the other and the
+simulator's build of F2's bench took 12.5 minutes. The reasoning for the 23
+survivors is not a proof, and the mutant check's proof decided none of
+them. One of them moves the reports by a cycle per
+port pass, which the specification leaves free. The window of two cycles
+after an occasion's first beat, in which an APPLY still reaches the pilot
+generator, is not checked against the interface's wording. The record of
+T1 to T3 lists what else failed or went unchecked.

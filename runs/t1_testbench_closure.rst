@@ -258,3 +258,9 @@ the sign-off's own draw keeps its two survivors. ``signoff lock`` passed and
 - The bench wall times of S29 (1.39 s for the main bench up to 28.1 s for
   F2's) were taken while the sign-off ran the runs side by side and are
   longer than the figures of T2; every one is within the 40 s budget.
+- The landing check took 34.9 minutes on an idle machine at commit
+  44b0d4e, against 14.2 minutes at a03fa50 and an aim of about 20. Its
+  benches branch runs the main bench with mutants and coverage (9.6 minutes)
+  and then F2's (26 minutes, 12.5 of them in the simulator's build of the
+  bench); the layouts branch with E1's and F1's bench runs ended 3 minutes
+  earlier. A split of the benches into two branches was not tried.
