@@ -46,12 +46,17 @@ SETTINGS_zaniah_eco    =
 SOURCES_zaniah_eco     = $(ECO_SRC)/design.json
 SIGNOFF_VARS_zaniah_eco = -D build=$(ECO_BUILD) -D src=$(ECO_SRC)
 
-RTL_zaniah_1200        = $(ECO_RTL)
+# The 1.2 GHz grade lays out release 1.2's RTL with the pilot set
+# taken at the first beat (pilot_set/), from a copy of its own.
+GRADE_SRC    = build/zaniah_1200/src
+GRADE_RTL    = $(addprefix $(GRADE_SRC)/,$(RELEASE_RTL))
+
+RTL_zaniah_1200        = $(GRADE_RTL)
 SDC_zaniah_1200        = constraints/func_1200.sdc
 SYNTH_zaniah_1200      = SYNTH_VT="LVT RVT" SYNTH_DONT_USE=*_ASAP7_75t_R SYNTH_GOAL=speed
 SETTINGS_zaniah_1200   = flow/settings_1200.tcl
-SOURCES_zaniah_1200    = $(ECO_SRC)/design.json
-SIGNOFF_VARS_zaniah_1200 = -D src=$(ECO_SRC)
+SOURCES_zaniah_1200    = $(GRADE_SRC)/design.json
+SIGNOFF_VARS_zaniah_1200 = -D src=$(GRADE_SRC)
 
 CONFIG    = $(notdir $(BUILD))
 RTL       = $(RTL_$(CONFIG))
@@ -186,27 +191,27 @@ bench-runs:
 # ------------------------------------------------------------------
 # The layouts and the benches run as two branches side by side, the
 # layouts at THREADS and the benches on the cores that are left. The
-# benches branch runs the main bench and F2's bench, each with its
-# mutants and coverage; the bench runs of E1's and F1's patched copies,
-# which carry every change of the main bench, follow the layouts on
-# their cores. F1's synthesis with its equivalence is left to make
-# signoff, because the lock holds its RTL patch.
+# benches branch runs the main bench and E3's bench, each with its
+# mutants and coverage, with the synthesis and equivalence of the
+# copies of release 1.8; the bench runs of the grade's and F3's patched
+# copies, which carry every change of the main bench, follow the
+# layouts on their cores.
 CI_BENCH_JOBS ?= $(shell cores=$$(nproc); jobs=$$((cores - $(THREADS) - 1)); echo $$((jobs > 2 ? jobs : 2)))
 
 .PHONY: ci ci-layouts ci-benches
 
 # The patched copies are made first, since both branches read them.
 ci:
-	$(MAKE) --no-print-directory $(ECO_SRC)/design.json $(METAL_SRC)/design.json $(CMETAL_SRC)/design.json
+	$(MAKE) --no-print-directory $(ECO_SRC)/design.json $(METAL_SRC)/design.json $(CMETAL_SRC)/design.json pilot-src
 	$(MAKE) --no-print-directory --output-sync=recurse -j2 ci-layouts ci-benches
 
 ci-layouts:
 	$(MAKE) --no-print-directory place equivalence early check-floorplan check-floorplan-selftest eco-model-check \
-	  grade-ci pin-shapes-selftest metal-model-check compact-ci
-	$(MAKE) --no-print-directory eco-bench-runs metal-bench-runs BENCH_JOBS=$(THREADS)
+	  grade-ci pin-shapes-selftest metal-model-check compact-metal-model-check compact-ci
+	$(MAKE) --no-print-directory pilot-bench-runs BENCH_JOBS=$(THREADS)
 
 ci-benches:
-	$(MAKE) --no-print-directory model-check bench compact-metal-ci BENCH_JOBS=$(CI_BENCH_JOBS)
+	$(MAKE) --no-print-directory model-check bench pilot-ci BENCH_JOBS=$(CI_BENCH_JOBS)
 
 # ------------------------------------------------------------------
 # Clock tree, routing and hand-off
@@ -242,6 +247,11 @@ include scripts/compact_checks.mk
 include compact_metal/compact_metal.mk
 
 # ------------------------------------------------------------------
+# Pilot set taken at the first beat, on every layout in use
+# ------------------------------------------------------------------
+include pilot_set/pilot_set.mk
+
+# ------------------------------------------------------------------
 # Project checks
 # ------------------------------------------------------------------
 include scripts/checks.mk
@@ -259,11 +269,12 @@ feed-points: build/zaniah/final.odb
 # Release 1.1 first, then the ECO of release 1.2 on its layout, the
 # 1.2 GHz grade, the spare-cell base on layout E1, the metal-only fix
 # on the base, the compact derivative, whose frozen check starts from
-# the fix, and the derivative's metal fix F2. RELEASE=--release judges
-# the base and the fix by the release bars, RELEASE_COMPACT=--release
-# the derivative and RELEASE_CMETAL=--release F2. RELEASE_MAIN=--release
-# judges release 1.1's layout R13 with the main bench by the release
-# bars.
+# the fix, the derivative's metal fix F2, and release 1.8's F3, E2 and
+# E3 on F1, D4 and F2. RELEASE=--release judges the base and the fix
+# by the release bars, RELEASE_COMPACT=--release the derivative,
+# RELEASE_CMETAL=--release F2, RELEASE_GRADE=--release the grade and
+# RELEASE_PILOT=--release F3, E2 and E3. RELEASE_MAIN=--release judges release 1.1's layout R13 with the
+# main bench by the release bars.
 RELEASE ?=
 RELEASE_MAIN ?=
 
@@ -276,6 +287,7 @@ signoff: views feed-points
 	$(MAKE) metal-signoff metal-equivalence
 	$(MAKE) compact-signoff
 	$(MAKE) compact-metal-signoff
+	$(MAKE) pilot-signoff
 
 # ------------------------------------------------------------------
 # Pictures

@@ -12,12 +12,12 @@ GRADE_SIGNOFF = signoff run signoff/zaniah_1200.toml $(SIGNOFF_VARS_zaniah_1200)
 # ------------------------------------------------------------------
 # Design description
 # ------------------------------------------------------------------
-# The patched copy of release 1.2 at the grade's clocks. The sign-off
-# adds the first clock's period to every bench run, the power
-# workload's included.
-$(GRADE_BUILD)/design.json: eco/design.json $(ECO_SRC)/design.json
+# The grade's patched copy at the grade's clocks. The sign-off adds
+# the first clock's period to every bench run, the power workload's
+# included.
+$(GRADE_BUILD)/design.json: eco/design.json $(GRADE_SRC)/design.json
 	@mkdir -p $(@D)
-	sed -e 's|@SRC@|$(ECO_SRC)|g' -e 's|"period_ns": 0.888889|"period_ns": 0.833333|; s|"target_ns": 0.888889|"target_ns": 0.833333|' \
+	sed -e 's|@SRC@|$(GRADE_SRC)|g' -e 's|"period_ns": 0.888889|"period_ns": 0.833333|; s|"target_ns": 0.888889|"target_ns": 0.833333|' \
 	    -e 's|"period_ns": 1.777778|"period_ns": 1.666667|; s|"target_ns": 1.777778|"target_ns": 1.666667|' \
 	    -e 's|"constraints/func.sdc"|"constraints/func_1200.sdc"|' $< > $@.new
 	@test $$(grep -c '0\.833333\|1\.666667\|func_1200' $@.new) -eq 5 || (echo "grade: clocks or constraints not replaced in $@"; rm $@.new; exit 1)
@@ -74,8 +74,10 @@ grade-views: grade
 grade-checks: grade
 	$(GRADE_MAKE) checks POWER_TABLE=build/signoff/zaniah_1200/power/instances.tsv
 
+RELEASE_GRADE ?=
+
 grade-signoff: grade-views $(GRADE_BUILD)/design.json
-	$(GRADE_SIGNOFF)
+	$(GRADE_SIGNOFF) $(RELEASE_GRADE)
 	$(MAKE) --no-print-directory grade-checks
 
 # Synthesis, placement and the early checks, for the landing check

@@ -1,0 +1,125 @@
+# ------------------------------------------------------------------
+# zaniah_pilot.toml
+# Sign-off configuration of the pilot set fix F3
+# ------------------------------------------------------------------
+
+include = ["signoff/zaniah.limits.toml", "signoff/zaniah.power.toml"]
+name    = "zaniah_pilot"
+design  = "$src/design.json"
+
+# F3's build folder, its patched copy of the RTL and bench, and the
+# build folder of F1, whose spares it uses
+[vars]
+build = "build/zaniah_pilot"
+src   = "build/zaniah_pilot/src"
+start = "build/zaniah_metal"
+
+related_clocks = [["clk", "lite_clk"]]
+
+# ------------------------------------------------------------------
+# Files
+# ------------------------------------------------------------------
+# The reference netlist is the patched copy synthesized with the
+# release's script and settings.
+[files]
+synth = "$build/synth/zaniah.v"
+def   = "$build/final.def"
+gds   = "$build/final.gds"
+
+# ------------------------------------------------------------------
+# Frozen layout
+# ------------------------------------------------------------------
+[frozen]
+start  = "$start/final.def"
+keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
+reason = "the fix is made from F1's spare cells in the metal layers alone"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+# ------------------------------------------------------------------
+# Inserted logic
+# ------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; F1's two spare flops joined the lite_clk chain, and F3 uses no spare flop"
+
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+# As for release 1.4: each SRAM instance adds 0.35 mW to its view. The
+# runs of the patched bench are named with their cases folder.
+[power]
+workload = "test=workload,cases=cases"
+mode     = "func"
+macro_mw.fakeram_256x128 = 0.35
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot", "s_axil_arprot"]
+reason = "registers are word aligned and protection is ignored, as the interface specifies"
+
+# ------------------------------------------------------------------
+# Goals of the base
+# ------------------------------------------------------------------
+# The bounds of the base, not its measured figures: the used spare
+# flops add clock power.
+[[goal]]
+figure = "power_mw"
+max = 40.4
+
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 20.96
+
+[[goal]]
+figure = "cell_area_um2"
+max = 8711
+
+[[goal]]
+figure = "leakage_power_mw"
+max = 0.796
+
+# ------------------------------------------------------------------
+# Goals of the fix
+# ------------------------------------------------------------------
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 300
