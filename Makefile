@@ -191,9 +191,9 @@ bench-runs:
 # ------------------------------------------------------------------
 # The layouts and the benches run as two branches side by side, the
 # layouts at THREADS and the benches on the cores that are left. The
-# benches branch runs the main bench and E3's bench, each with its
+# benches branch runs the main bench and E4's bench, each with its
 # mutants and coverage, with the synthesis and equivalence of the
-# copies of release 1.8; the bench runs of the grade's and F3's patched
+# copies of release 1.8; the bench runs of the grade's and E2's patched
 # copies, which carry every change of the main bench, follow the
 # layouts on their cores.
 CI_BENCH_JOBS ?= $(shell cores=$$(nproc); jobs=$$((cores - $(THREADS) - 1)); echo $$((jobs > 2 ? jobs : 2)))
@@ -269,11 +269,11 @@ feed-points: build/zaniah/final.odb
 # Release 1.1 first, then the ECO of release 1.2 on its layout, the
 # 1.2 GHz grade, the spare-cell base on layout E1, the metal-only fix
 # on the base, the compact derivative, whose frozen check starts from
-# the fix, the derivative's metal fix F2, and release 1.8's F3, E2 and
-# E3 on F1, D4 and F2. RELEASE=--release judges the base and the fix
+# the fix, the derivative's metal fix F2, and release 1.8's E2, E3 and
+# E4 on F1, D4 and F2. RELEASE=--release judges the base and the fix
 # by the release bars, RELEASE_COMPACT=--release the derivative,
 # RELEASE_CMETAL=--release F2, RELEASE_GRADE=--release the grade and
-# RELEASE_PILOT=--release F3, E2 and E3. RELEASE_MAIN=--release judges release 1.1's layout R13 with the
+# RELEASE_PILOT=--release E2, E3 and E4. RELEASE_MAIN=--release judges release 1.1's layout R13 with the
 # main bench by the release bars.
 RELEASE ?=
 RELEASE_MAIN ?=

@@ -543,7 +543,7 @@ if {!$new_cells} {
     puts [format "pilot: %4d idle %s spares" [llength $insts] $type]
   }
 } else {
-  set masters [dict create inv INVx2 nand NAND2x1 nor NOR2x1 ao AO21x2 oa OA21x2 buf BUFx4f]
+  set masters [dict create inv INVx2 nand NAND2x1 nor NOR2x1 ao AO21x2 oa OA21x2 buf BUFx4f wide BUFx12f]
   set vt $::env(PILOT_CELLS)
 }
 
@@ -650,10 +650,40 @@ proc chunks {items size} {
   return $result
 }
 
-# tready_q is early, so its inverter sits at the register and a spare
-# buffer carries it to the pairs.
+# tready_q is early, so its inverter sits at the register and a buffer
+# carries it to the pairs. A port must meet no logic before a buffer,
+# and the ports' own buffers are slow hold buffers, so the ports get
+# buffers of their own: with spares, a set among the loads for the
+# pairs within 15 um, where they drive short wires only, and with new
+# cells a large buffer beside each port.
 set tready_n1 [gate N0 inv [centre $tready] tready A $tready_n]
 set tready_p  [gate N1 buf [centre $tready] tready_buffered A $tready_n1]
+set port_sets {}
+
+proc port_set {point} {
+  if {$::new_cells} {
+    # New cells: one large buffer beside each port drives the long wires.
+    if {![llength $::port_sets]} {
+      set nets {}
+      foreach port {s_axis_tvalid s_axis_tuser[0] s_axis_tuser[1]} name {tvalid tuser0 tuser1} {
+        lappend nets [gate B$name wide [port_centre $port] ${name}_buffered A [port_net $port]]
+      }
+      lappend ::port_sets [list {} $nets]
+    }
+    return [lindex $::port_sets 0 1]
+  }
+  foreach item $::port_sets {
+    lassign $item at nets
+    if {[distance $at $point] <= 15000} { return $nets }
+  }
+  set label B[expr {[llength $::port_sets] + 1}]
+  set nets {}
+  foreach port {s_axis_tvalid s_axis_tuser[0] s_axis_tuser[1]} name {tvalid tuser0 tuser1} {
+    lappend nets [gate ${label}$name buf $point [string tolower $label]_${name}_buffered A [port_net $port]]
+  }
+  lappend ::port_sets [list $point $nets]
+  return $nets
+}
 set pairs     {}
 
 # A NAND pair serves up to four gates within 3 um of it, since spares
@@ -669,9 +699,10 @@ proc nand_pair {point} {
     }
     incr index
   }
+  lassign [port_set $point] tvalid tuser0 tuser1
   set label P[expr {[llength $::pairs] + 1}]
-  set accept_n [gate ${label}a nand $point [string tolower $label]_accept_n A $::tvalid B $::tready_p]
-  set user_n   [gate ${label}b nand $point [string tolower $label]_user_n A $::tuser0 B $::tuser1]
+  set accept_n [gate ${label}a nand $point [string tolower $label]_accept_n A $tvalid B $::tready_p]
+  set user_n   [gate ${label}b nand $point [string tolower $label]_user_n A $tuser0 B $tuser1]
   lappend ::pairs [list [centre [lindex [dict get $::mapping ${label}a] 0]] $accept_n $user_n 1]
   list $accept_n $user_n
 }

@@ -47,7 +47,7 @@ pilot-src: $(GRADE_SRC)/design.json $(PILOT_SRC)/design.json $(CPILOT_SRC)/desig
 # Synthesis of the patched copies
 # ------------------------------------------------------------------
 # The unchanged script and settings of each layout's release; the
-# netlists are the references of the equivalence checks. F3 and E2
+# netlists are the references of the equivalence checks. E2 and E3
 # share F1's patched copy.
 RTL_zaniah_pilot      = $(addprefix $(PILOT_SRC)/,$(RELEASE_RTL))
 SDC_zaniah_pilot      = constraints/func.sdc
@@ -86,10 +86,10 @@ pilot-equivalence: pilot-synth
 # ------------------------------------------------------------------
 # ECO on the routed layouts
 # ------------------------------------------------------------------
-# F3 is made on F1 from its spares, in the metal layers alone. The
-# compact derivative's spares near the pilot generator are too few
-# for the port budget, so E2 on D4 and E3 on F2 take new LVT cells on
-# free sites, and no other cell moves.
+# E2 on F1, E3 on D4 and E4 on F2 take new LVT cells on free sites, and
+# no other cell moves. The spares near the pilot generator are too few
+# and too weak for the port budget: the metal-only trial on F1 missed
+# setup by 1.1 ps at the sign-off, and those on D4 and F2 by more.
 # $(call pilot_eco,CONFIG,START_FOLDER,NEW_CELLS)
 define pilot_eco
 $(call stamp,$(1),final,flow/pilot_eco.tcl $(call common,$(1)) constraints/func.sdc $(2)/stamps/final.hash,$(3))
@@ -103,7 +103,7 @@ build/$(1)/final.odb: build/$(1)/stamps/final.hash $(2)/final.odb
 $(call view_rules,$(1))
 endef
 
-$(eval $(call pilot_eco,zaniah_pilot,$(METAL_BUILD),))
+$(eval $(call pilot_eco,zaniah_pilot,$(METAL_BUILD),L))
 $(eval $(call pilot_eco,zaniah_compact_pilot,$(COMPACT_BUILD),L))
 $(eval $(call pilot_eco,zaniah_compact_metal_pilot,$(CMETAL_BUILD),L))
 
@@ -122,11 +122,10 @@ pilot-views: pilot
 # ------------------------------------------------------------------
 # The project's checks with each layout's sign-off power table, its
 # chains against those of the layout mended, the paths through every
-# used spare or new cell in both modes at SS and FF on the sign-off's
-# parasitics, and what each layout adds: the spares counted as used or
-# left on F3, the floorplan and the standard-cell leakage at TT on E2
-# and E3. The self-test cuts the clk period to 300 ps, which must fail
-# setup.
+# new cell in both modes at SS and FF on the sign-off's parasitics, the
+# spares of E2 counted as used or left, and the floorplan and the
+# standard-cell leakage at TT of E3 and E4. The self-test cuts the clk
+# period to 300 ps, which must fail setup.
 # $(call pilot_checks,CONFIG,START_FOLDER)
 define pilot_checks
 .PHONY: $(1)-chains $(1)-paths $(1)-paths-selftest $(1)-checks
@@ -161,7 +160,7 @@ $(foreach config,$(PILOT_LAYOUTS),$(eval $(call pilot_checks,$(config),$(if $(fi
 
 .PHONY: pilot-leakage pilot-checks pilot-signoff
 
-# Standard-cell leakage at TT of E2 and E3 against release 1.1's bound
+# Standard-cell leakage at TT of E3 and E4 against release 1.1's bound
 pilot-leakage:
 	@for config in zaniah_compact_pilot zaniah_compact_metal_pilot; do \
 	  $(MAKE) --no-print-directory BUILD=build/$$config power-breakdown CORNERS_POWER=TT \
@@ -203,8 +202,8 @@ pilot-model-check: pilot-src
 	  (cd $$src && python3 model/test_model.py && python3 model/gen_cases.py --check) || exit 1; \
 	done
 
-# The bench runs of the grade's copy at the grade's clocks and of F3's
-# copy, and E3's bench with mutants and coverage, for the landing check
+# The bench runs of the grade's copy at the grade's clocks and of E2's
+# copy, and E4's bench with mutants and coverage, for the landing check
 .PHONY: pilot-bench-runs pilot-bench pilot-ci
 
 pilot-bench-runs: pilot-src $(GRADE_BUILD)/design.json

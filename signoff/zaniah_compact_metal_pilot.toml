@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # zaniah_compact_metal_pilot.toml
-# Sign-off configuration of the pilot set ECO E3
+# Sign-off configuration of the pilot set ECO E4
 # ------------------------------------------------------------------
 
 include = ["signoff/zaniah_compact.limits.toml", "signoff/zaniah_compact.power.toml"]

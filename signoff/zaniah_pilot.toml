@@ -1,14 +1,14 @@
 # ------------------------------------------------------------------
 # zaniah_pilot.toml
-# Sign-off configuration of the pilot set fix F3
+# Sign-off configuration of the pilot set ECO E2
 # ------------------------------------------------------------------
 
 include = ["signoff/zaniah.limits.toml", "signoff/zaniah.power.toml"]
 name    = "zaniah_pilot"
 design  = "$src/design.json"
 
-# F3's build folder, its patched copy of the RTL and bench, and the
-# build folder of F1, whose spares it uses
+# The ECO's build folder, its patched copy of the RTL and bench, and
+# the build folder of F1, which it starts from
 [vars]
 build = "build/zaniah_pilot"
 src   = "build/zaniah_pilot/src"
@@ -31,8 +31,8 @@ gds   = "$build/final.gds"
 # ------------------------------------------------------------------
 [frozen]
 start  = "$start/final.def"
-keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "the fix is made from F1's spare cells in the metal layers alone"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the ECO adds cells on free sites of F1 and moves none, and drops into its slot"
 
 # ------------------------------------------------------------------
 # Modes
@@ -59,7 +59,7 @@ model = ["sim/fakeram_256x128.v"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement; F1's two spare flops joined the lite_clk chain, and F3 uses no spare flop"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; F1's two spare flops joined the lite_clk chain, and the ECO adds no flop"
 
 # ------------------------------------------------------------------
 # Power
@@ -102,18 +102,16 @@ figure = "leakage_power_mw"
 max = 0.796
 
 # ------------------------------------------------------------------
-# Goals of the fix
+# Goals of the ECO
 # ------------------------------------------------------------------
+# Fill cells on the new cells' sites are taken out and put back around
+# them.
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 40
 
 [[goal]]
 figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
 max = 0
 
 [[goal]]
