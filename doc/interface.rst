@@ -83,7 +83,10 @@ the first beat of an occasion's first bundle has both bits set.
 ``u_ram_rx`` holds one bundle. Once the last beat of a bundle is accepted,
 ``s_axis_tready`` stays low until that bundle's load pass has ended, so no
 beat is accepted during a load pass or while a complete bundle waits. The
-demapper waits with its next beat. Otherwise ``s_axis_tready`` is high.
+demapper waits with its next beat. ``s_axis_tready`` is also low in the cycle
+after any other accepted beat with ``tlast``, and after ``rst_n`` it rises at
+the second ``clk`` edge that samples ``rst_n`` high. Otherwise
+``s_axis_tready`` is high.
 
 3.3 Framing
 -----------
@@ -208,26 +211,43 @@ unmapped one, which reads 0 and ignores writes. A write to a read-only
 register is ignored with OKAY.
 
 The slave accepts one write and one read at a time, each completing with its
-response. When a write and a read are accepted in the same ``lite_clk``
-cycle, the read returns the value from before the write.
+response. A write takes effect at the ``lite_clk`` edge after its handshake.
+A read returns the value that its register holds just before the
+``lite_clk`` edge after its handshake, so when a write and a read are
+accepted in the same ``lite_clk`` cycle, the read returns the value from
+before the write.
 
 5.2 Staged and applied sets
 ---------------------------
 
 The configuration registers marked *staged* below form the staged set that
 the host reads and writes. Writing 1 to ``CONTROL.APPLY`` copies the whole
-staged set into the applied set in one ``lite_clk`` cycle. The core copies
-``THRESHOLD``, ``PORT_MASK``, ``MAX_CANCEL`` and the coefficients from the
-applied set at the start of each load pass, and the pilot generator copies
-``FIRST_CRB``, ``CARRIER_PRBS`` and the ``CINIT`` values when it accepts a
-beat with ``tuser`` = 3. A partly written set is therefore never used, and a
-write never changes a bundle in flight.
+staged set into the applied set at the ``lite_clk`` edge at which the write
+takes effect (section 5.1). The core copies ``THRESHOLD``, ``PORT_MASK``,
+``MAX_CANCEL`` and the coefficients from the applied set at the start of each
+load pass. The pilot generator copies ``FIRST_CRB``, ``CARRIER_PRBS`` and the
+``CINIT`` values as they stand just before the ``clk`` edge that accepts an
+occasion's first beat (``tuser`` = 3). A partly written set is therefore
+never used, and a write never changes a bundle in flight.
 
-``lite_rst_n`` sets both sets to their defaults. An ``APPLY`` write that is
-in progress when ``lite_rst_n`` falls gets no response, and both sets hold
-their defaults after the reset whether or not it was executed. ``rst_n``
-leaves both sets unchanged, so an ``APPLY`` written before, during or just
-after ``rst_n`` is used from the first occasion that starts after it.
+An ``APPLY`` reaches the pilot values of an occasion when its handshake and
+the next ``lite_clk`` edge both come before the ``clk`` edge that accepts the
+occasion's first beat. One with its handshake at the last ``lite_clk`` edge
+before that ``clk`` edge reaches only those of later occasions.
+``lite_rst_n`` sets both sets to their defaults at the first ``lite_clk``
+edge that samples it low. When that edge comes before the ``clk`` edge that
+accepts an occasion's first beat, the occasion takes the default pilot values
+unless a later ``APPLY`` reaches them, and a ``lite_rst_n`` first sampled low
+at that ``clk`` edge or later leaves them unchanged. An ``APPLY`` or
+``lite_rst_n`` between a bundle's last beat and the rise of
+``s_axis_tready`` that ends its load pass may or may not reach the values
+that the core copies for that bundle.
+
+An ``APPLY`` write that is in progress when ``lite_rst_n`` falls gets no
+response, and both sets hold their defaults after the reset whether or not
+it was executed. ``rst_n`` leaves both sets unchanged, so an ``APPLY``
+written before, during or just after ``rst_n`` is used from the first
+occasion that starts after it.
 
 5.3 Map
 -------
@@ -240,7 +260,10 @@ Offset Name                 Access Reset        Bits
 0x00   ``ID``               RO     0x5A530103   block identifier and version
 0x04   ``CONTROL``          WO     0            [0] ``APPLY``, reads 0
 0x08   ``STATUS``           RO     --           [0] core in reset, [1] bundle in flight,
-                                                [2] report in progress
+                                                from the start of its load pass until
+                                                its report is handed to the egress,
+                                                [2] report in progress, from then to its
+                                                last beat
 0x0C   ``IRQ_STATUS``       W1C    0            [0] ``REPORT_DONE``, [1] ``BUNDLE_DROPPED``,
                                                 [2] ``DROP_COUNT_FULL``
 0x10   ``IRQ_ENABLE``       RW     0            [2:0], one enable for each bit of
@@ -257,7 +280,8 @@ Offset Name                 Access Reset        Bits
 0x38   ``CINIT_G0_L1``      staged 0            [30:0]
 0x3C   ``CINIT_G1_L0``      staged 0            [30:0]
 0x40   ``CINIT_G1_L1``      staged 0            [30:0]
-0x44   ``CANCEL_LATENCY``   RO     0            [7:0], largest of the last bundle
+0x44   ``CANCEL_LATENCY``   RO     0            [7:0], largest of the last bundle, 0
+                                                without a cancellation pass
 0x48   ``DECISION_LATENCY`` RO     0            [7:0], largest of the last bundle
 0x4C   ``REPORT_COUNT``     RO     0            [15:0], reports ended since ``rst_n``
 0x50   ``DROP_COUNT``       RO     0            [15:0], bundles dropped since ``rst_n``,
@@ -267,9 +291,13 @@ Offset Name                 Access Reset        Bits
 The default coefficients are ``C0`` to ``C4`` = 102, 102, 104, 102, 102,
 which sum to 512 (a gain of 1.0). Unused bits read 0. ``REPORT_COUNT``,
 ``DROP_COUNT`` and the latency registers are reset by ``rst_n`` and count in
-the ``clk`` domain. ``REPORT_COUNT`` wraps from 65535 to 0. ``DROP_COUNT``
-stops at 65535, so that many drops between two reads never read as none,
-and only ``rst_n`` clears it.
+the ``clk`` domain. ``REPORT_COUNT`` counts a report at the ``clk`` edge
+after its last beat is accepted, and ``DROP_COUNT`` a drop at the second
+``clk`` edge after the beat that causes it is accepted (the third for the
+second drop of a first beat with ``tlast`` inside an open bundle).
+``REPORT_COUNT`` wraps from 65535 to 0. ``DROP_COUNT`` stops at 65535, so
+that many drops between two reads never read as none, and only ``rst_n``
+clears it.
 
 ``ID`` tells the register files apart, as the following table shows.
 Releases 1.0 and 1.1 differ only in their layout, and so do releases 1.2
@@ -277,7 +305,11 @@ and 1.3. Release 1.4 has two layouts. Layout B1 has the register file of
 release 1.2, in which ``IRQ_STATUS[2]`` and ``IRQ_ENABLE[2]`` read 0 and
 ignore writes, and layout F1 adds ``DROP_COUNT_FULL``. Layout D4 of release
 1.5 has F1's register file, and layout F2 of release 1.6 adds header bit 25
-(section 4.2) to it; its register file is otherwise D4's.
+(section 4.2) to it; its register file is otherwise D4's. Release 1.8 takes
+the pilot values at the first beat (section 5.2) in every layout in use and
+keeps each one's register file and ``ID``, so its layouts cannot be told
+from the ones they mend by ``ID``. In the earlier releases the pilot
+generator takes them two ``clk`` edges after that beat.
 
 ======= ============ ==========================================================
 Release ``ID``       Register file
@@ -291,6 +323,10 @@ Release ``ID``       Register file
 1.4 F1  0x5A530102   as release 1.2, with ``DROP_COUNT_FULL``
 1.5 D4  0x5A530102   as release 1.4 F1 (the compact derivative)
 1.6 F2  0x5A530103   as release 1.4 F1; the header carries ``OVERLAP``
+1.8 E2  0x5A530102   as release 1.4 F1
+1.8 E3  0x5A530102   as release 1.5 D4
+1.8 E4  0x5A530103   as release 1.6 F2
+1.8 G9  0x5A530101   as release 1.3
 ======= ============ ==========================================================
 
 5.4 Interrupts
@@ -306,7 +342,9 @@ so does every later drop until ``rst_n`` clears the count. The host can
 therefore enable ``DROP_COUNT_FULL`` alone and read ``DROP_COUNT`` only once
 the count has stopped. Several events within one ``lite_clk`` period set a
 bit once, and the counters give the number up to their limits. ``irq`` is
-high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero.
+high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. A clear (a write of 1 to
+a bit of ``IRQ_STATUS``) acts, and a new ``IRQ_ENABLE`` reaches ``irq``, at
+the ``lite_clk`` edge at which the write takes effect (section 5.1).
 
 Neither reset sets a status bit. ``lite_rst_n`` clears ``IRQ_STATUS``,
 ``IRQ_ENABLE`` and ``irq``, and ``rst_n`` leaves all three unchanged. The
@@ -318,9 +356,9 @@ seen at the first ``lite_clk`` edge after the ``clk`` edge that counts it, or
 would count it once the count has stopped.
 
 The following table gives the result of every case in which a drop, a clear
-(a write of 1 to a bit of ``IRQ_STATUS``) and either reset meet. It holds
-for ``BUNDLE_DROPPED`` and ``DROP_COUNT_FULL`` alike, and for
-``REPORT_DONE`` with a report in place of a drop.
+and either reset meet. It holds for ``BUNDLE_DROPPED`` and
+``DROP_COUNT_FULL`` alike, and for ``REPORT_DONE`` with a report in place of
+a drop.
 
 ======================================== ======================================
 Case                                     Result
@@ -354,7 +392,8 @@ these cases.
 
 The host configures the staged set, writes ``APPLY``, and then lets the
 demapper send the occasion's first bundle. For a new occasion it writes the
-new pilot values and ``APPLY`` before that occasion's first beat. The
-demodulator assigns each report to its bundle by the header's bundle index
-and occasion flag, not by counting reports. It discards a report that ends
-without ``tlast`` before the next header.
+new pilot values and ``APPLY``, and takes the response of ``APPLY`` before
+that occasion's first beat is sent (section 5.2). The demodulator assigns
+each report to its bundle by the header's bundle index and occasion flag,
+not by counting reports. It discards a report that ends without ``tlast``
+before the next header.
