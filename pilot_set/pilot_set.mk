@@ -3,7 +3,8 @@
 # Pilot set taken at the first beat on every layout in use
 # ------------------------------------------------------------------
 
-PILOT_PATCHES ?= pilot_set/rtl.patch
+PILOT_PATCHES  ?= pilot_set/rtl.patch pilot_set/bench.patch
+CPILOT_PATCHES ?= $(PILOT_PATCHES) pilot_set/compact_metal_bench.patch
 
 # ------------------------------------------------------------------
 # Patched copies
@@ -37,7 +38,7 @@ DPILOT_BUILD  = build/zaniah_compact_pilot
 
 $(eval $(call pilot_copy,$(GRADE_SRC),$(ECO_PATCHES) $(PILOT_PATCHES),eco/design.json))
 $(eval $(call pilot_copy,$(PILOT_SRC),$(ECO_PATCHES) $(METAL_PATCHES) $(PILOT_PATCHES),metal/design.json))
-$(eval $(call pilot_copy,$(CPILOT_SRC),$(ECO_PATCHES) $(METAL_PATCHES) $(CMETAL_PATCHES) $(PILOT_PATCHES),compact_metal/design.json))
+$(eval $(call pilot_copy,$(CPILOT_SRC),$(ECO_PATCHES) $(METAL_PATCHES) $(CMETAL_PATCHES) $(CPILOT_PATCHES),compact_metal/design.json))
 
 .PHONY: pilot-src
 
