@@ -958,3 +958,38 @@ CB-5  minor      A change of the main bench reaches   The landing check runs E1'
                  patch change would first see a wrong
                  expectation in the clean rebuild
 ===== ========== ==================================== ====================================== ====================================
+
+12 Pilot set review
+===================
+
+Release 1.8 makes the pilot generator take its set at the edge that
+accepts an occasion's first beat, on every layout in use. The following
+table gives the cases worked through the RTL and the layouts for the
+change, each with the fix that it led to.
+
+===== ========== ==================================== ====================================== ====================================
+ID    Severity   Failing case                         Fix                                    Cover
+===== ========== ==================================== ====================================== ====================================
+PS-1  serious    Loading the base position at the     ``base_index_q`` and                   the equivalence of each layout with
+                 accepting edge puts the base index's ``advance_step_q`` stay with the       the patched RTL, the bench's cases
+                 seven-level next-state logic behind  occasion start; the jump of at least
+                 the 310 ps port budget               1,600 bits that the load starts holds
+                                                      off any advance until then
+PS-2  serious    A first beat accepted at E and       The set is loaded again at E + 1, as   the equivalence of each layout with
+                 another at E + 1 start two           the second occasion start did, and the the patched RTL; no bench case puts
+                 occasions; the first is dropped      jump restarts                          two first beats on adjacent edges
+PS-3  serious    F2's ``OVERLAP`` reads               None needed: the sequencer latches it  the bench's overlap run on E4's copy
+                 ``carrier_prbs_q``, now loaded two   at the load pass start, and no beat is
+                 edges before the bundle index        accepted between a bundle's last beat
+                                                      and the end of its load pass
+PS-4  serious    The ECO's new gates met the ports    A buffer beside each port drives the   the sign-off's electrical check
+                 with no buffer between, which the    new logic
+                 sign-off refuses
+PS-5  serious    Spares near the pilot generator are  E2, E3 and E4 take new LVT cells on    the sign-off's slack check
+                 too few and too weak for the port    free sites; the metal-only mode stays
+                 budget (metal-only trial on F1 short in the script
+                 by 1.1 ps at the sign-off)
+PS-6  minor      The mended layouts keep the ``ID``   Stated in the interface (section 5.3)  none; listed as open
+                 of the layouts they mend, so a host
+                 cannot tell them apart
+===== ========== ==================================== ====================================== ====================================
