@@ -40,7 +40,7 @@ Seventeen cells are added beside the drop count and the register file, among
 them two flip-flops on two scan chains (section 5). The views of E1 lie under
 ``build/zaniah_eco/views/`` with the same names as those of R13 (Zaniah-SIC
 Hand-off Record, section 5), and the figures of this document hold for E1
-where section 13 does not say otherwise.
+where section 14 does not say otherwise.
 
 The 1.2 GHz grade lays out the RTL of release 1.2 anew with ``clk`` at
 1.2 GHz and ``lite_clk`` at 600 MHz. It keeps the outline, ports, pin shapes
@@ -56,6 +56,10 @@ The compact derivative lays out release 1.4's function anew in a die of
 196.560 x 131.220 um with the same ports, pin sides and pin order, as
 section 11 gives, and fix F2 adds header bit 25 to it in the metal layers
 alone, as section 12 gives.
+
+Release 1.8 takes the pilot set at the edge that accepts an occasion's
+first beat in E2, E3 and E4, which add new cells to F1, D4 and F2, and in
+G9, the 1.2 GHz grade laid out anew, as section 13 gives.
 
 2 Pins
 ======
@@ -867,7 +871,41 @@ Chains                           Clock        Flops       Polarity
 15                               ``lite_clk`` 603         inverting
 ================================ ============ =========== ============
 
-13 Open items
+13 Release 1.8 layouts
+======================
+
+Release 1.8 takes the pilot set at the ``clk`` edge that accepts an
+occasion's first beat (Zaniah-SIC Interface, section 5.2). E2, E3 and E4 are
+F1, D4 and F2 with 26, 28 and 28 new cells on free sites, built from
+``signoff/zaniah_pilot.toml``, ``signoff/zaniah_compact_pilot.toml`` and
+``signoff/zaniah_compact_metal_pilot.toml`` in ``build/zaniah_pilot``,
+``build/zaniah_compact_pilot`` and ``build/zaniah_compact_metal_pilot`` by
+``make pilot-views``. Their outline, ports, pins, pin order, placement and
+clock tree are those of the layout each one mends, and so are their scan
+chains and ``ID``. G9 is the 1.2 GHz grade laid out anew in ``build/zaniah_1200``
+with E1's outline and pins (``make grade-views``). The views of F1, D4, F2 and
+G8 must not be used with the netlists of release 1.8.
+
+Each new set of cells hangs on ``s_axis_tvalid``, ``s_axis_tuser[0]`` and
+``s_axis_tuser[1]`` through a BUFx12f beside each port, so those ports load
+the parent's driver more. The following table gives their pin capacitance
+in the SS models of the views, with that of ``s_axis_tdata[0]`` beside it.
+
+============================ ========== ========== ========== ==========
+Pin, SS model                E2         G9         E3         E4
+============================ ========== ========== ========== ==========
+``s_axis_tvalid``            3.29 fF    0.78 fF    3.07 fF    3.07 fF
+``s_axis_tuser[0]``          3.25 fF    0.80 fF    3.39 fF    3.39 fF
+``s_axis_tdata[0]``          1.36 fF    1.76 fF    0.76 fF    0.76 fF
+============================ ========== ========== ========== ==========
+
+The sign-off timed the ports with the driver that the specification
+gives, and the new paths from the three ports keep at least 35.9 ps of
+setup slack at SS and 30.9 ps of hold slack at FF on the sign-off's
+parasitics (runs S31 to S33, own checks C12 to C14). The clean rebuild of
+release 1.8 has not run (Zaniah-SIC Release Record, section 10).
+
+14 Open items
 =============
 
 Sign-off run S8 passed every check that applies to the block, and the

@@ -28,6 +28,8 @@ Release Commit   Layouts      ``ID``       Sign-off runs        Clean rebuild
 1.5     7eb5fdb  D4           0x5A530102   S24, C8              S25, lock run S26
 1.6     46e2777  F2           0x5A530103   S27, C9              S28
 1.7     44b0d4e  as 1.6       as 1.6       T1 to T3             S29
+1.8     --       E2, G9, E3,  as F1, G8,   S30 to S33, C11 to   not run
+                 E4           D4, F2       C14
 ======= ======== ============ ============ ==================== ======================
 
 Some limits hold for every release. Two mutants of the sign-off's draw
@@ -482,7 +484,76 @@ bench and F2's bench, each with mutants, run one after the other and the
 simulator's build of F2's bench took 12.5 minutes. The reasoning for the 23
 survivors is not a proof, and the mutant check's proof decided none of
 them. One of them moves the reports by a cycle per
-port pass, which the specification leaves free. The window of two cycles
-after an occasion's first beat, in which an APPLY still reaches the pilot
-generator, is not checked against the interface's wording. The record of
-T1 to T3 lists what else failed or went unchecked.
+port pass, which the specification leaves free. The pilot generator of
+this release takes its set two cycles after an occasion's first beat, so
+an APPLY or ``lite_rst_n`` in that window reaches the occasion; release
+1.8 mends it (section 10). The record of T1 to T3 lists what else failed or
+went unchecked.
+
+10 Release 1.8
+==============
+
+10.1 Change and sign-off
+------------------------
+
+Release 1.8 takes ``FIRST_CRB``, ``CARRIER_PRBS`` and the ``CINIT`` values at
+the ``clk`` edge that accepts an occasion's first beat, as the interface
+states (Zaniah-SIC Interface, section 5.2), on every layout in use. Before,
+the pilot generator took them two edges later, so an ``APPLY`` or a
+``lite_rst_n`` acting at that edge or the next one reached the occasion and
+its reports were computed with the wrong set. The change is held as patches
+in ``pilot_set/`` after each layout's own, with its check
+``occasion_against_set_change``, which fails on the RTL before the change.
+Nothing else changes, ``ID`` included.
+
+E2, E3 and E4 are ECOs on F1, D4 and F2 with 26, 28 and 28 new LVT cells
+on free sites, no other cell moved (``flow/pilot_eco.tcl``). The metal-only
+variant from the spares missed setup by 1.1 ps on F1 at the sign-off and by
+more on D4 and F2. G9 lays the 1.2 GHz grade out anew from the patched RTL
+with the grade's flow and E1's pins. The trials and the netlist edits are
+given in the record of P1 to P3 (Zaniah-SIC Runs), and the cases worked
+through in the Zaniah-SIC Design Review, section 12.
+
+Each layout passed its whole sign-off with ``--record`` on the build of
+this work (runs S30 to S33), and its own checks and self-tests passed (runs
+C11 to C14). The clean rebuild that makes release 1.8 (``make signoff`` from
+a clean checkout with the release bars) has not run, so no commit is named
+for the release yet.
+
+10.2 Targets and results
+------------------------
+
+The following table gives the sign-off's figures of the four layouts.
+
+==================================== ========== ========== ========== ==========
+Figure                               E2 (S31)   G9 (S30)   E3 (S32)   E4 (S33)
+==================================== ========== ========== ========== ==========
+Checks passed                        29         29         29         29
+Setup slack, func, SS                +14.2 ps   +13.5 ps   +13.0 ps   +11.1 ps
+Hold slack, FF                       +2.7 ps    +5.5 ps    +3.6 ps    +3.5 ps
+Worst path through the new cells,    +40.3 ps,  --         +36.6 ps,  +35.9 ps,
+setup SS and hold FF                 +30.9 ps              +36.6 ps   +36.7 ps
+Block power                          40.38 mW   43.29 mW   40.24 mW   40.24 mW
+Logic power                          19.31 mW   20.82 mW   19.16 mW   19.16 mW
+Leakage with the SRAMs, TT           0.7951 mW  0.7997 mW  0.7965 mW  0.7965 mW
+Cell area                            8,641 um2  8,772 um2  8,650 um2  8,650 um2
+Cells added, moved, removed, resized 26, 0, 0,  --         28, 0, 0,  28, 0, 0,
+                                     0                     0          0
+Nets routed again                    39         --         40         41
+Mutants, all and control             28 of 30,  28 of 30,  28 of 30,  28 of 30,
+                                     19 of 20   19 of 20   19 of 20   19 of 20
+==================================== ========== ========== ========== ==========
+
+``bench_cycles`` is 12,927 on every layout, as before.
+
+10.3 Open and unchecked
+-----------------------
+
+The clean rebuild and the release bars have not run. The mended layouts
+keep the ``ID`` of the layouts they mend, so a host cannot tell them apart.
+The sign-off's draw leaves a new survivor in the change, the reset of the
+base position held off, which the reasoning of the Zaniah-SIC Release 1.8
+Pilot Set at the Beat, section 4, finds unobservable at the ports, without
+a proof. E3's and E4's hold slack
+stays within a few ps, as D4's and F2's did, and the spares of F1, D4 and F2
+are left for later fixes.

@@ -48,6 +48,12 @@ D2    --         2     ECO on D2         +9.7   0     +4.4   1        0     17,0
 D3    8bededc    2     ECO on D3         +8.5   0     +4.1   6        0     --
 D4    f880ec1    2     ECO on D4         +10.2  0     +4.2   9        0     17,073
 F2    c400b95    2     metal ECO on D4   +6.7   0     +4.2   --       0     17,073
+P1    --         2     metal ECO trials  +1.3   0     +0.4   --       0     --
+P2    --         2     new-cell trials   +9.3   0     +0.3   --       0     --
+G9    11b9d86    2     ECO on G9's route +9.8   0     +7.6   4        0     17,199
+E2    6416151    2     ECO on F1         +9.3   0     +0.3   --       0     17,068
+E3    6416151    2     ECO on D4         +6.7   0     +4.2   --       0     17,077
+E4    6416151    2     ECO on F2         +6.7   0     +4.2   --       0     17,077
 ===== ========== ===== ================= ====== ===== ====== ======== ===== ========
 
 2 Records
@@ -103,6 +109,10 @@ F2    c400b95    2     metal ECO on D4   +6.7   0     +4.2   --       0     17,0
   answer, the re-based bench patches and their runs T2 on the RTL before
   each fix, F1's drops against both resets), and the clean rebuild S29 of
   all seven configurations with own checks C10.
+- p1_pilot_set.rst: the pilot set of release 1.8 taken at the first beat
+  (cause, the metal-only trials P1, the new-cell trials P2, G9's layout
+  P3), the layouts E2, E3 and E4, sign-off runs S30 to S33 and own checks
+  C11 to C14.
 
 Sign-off runs S1 to S5 read the layouts R4 to R8 in turn, S6 and S7 the
 clean rebuild of R8, S8 the layout R13, S9 and S10 the clean rebuild
@@ -118,7 +128,8 @@ checkout, which S25's first run lacked. S27 read fix F2 on D4, and S28 is
 the clean rebuild of all seven layouts for release 1.6. S29 is the clean
 rebuild of all seven layouts for release 1.7, whose layouts are those of
 release 1.6 and whose benches are new; T1 to T3 are its bench and mutant
-runs, which build no layout.
+runs, which build no layout. S30 to S33 read release 1.8's layouts G9, E2,
+E3 and E4 on the build of that work, with ``--record``.
 WNS, hold and overflow of R7 to R13 are the flow's own figures after
 detailed routing and at global route (edges one track over), and the
 sign-off figures are in the records. From R9 on, the WNS is read before the
@@ -141,7 +152,13 @@ first ECO round on its own extraction, and their area is the sign-off's cell
 area with the SRAMs. F2 gives the flow's figures after its ECO on its own
 extraction, equal to those of D4's final layout on the same extraction. Their overflow counts the gcells of the congestion
 report at global route, where repair rerouting leaves them one track over.
+P1 and P2 give the flow's figures of the last metal-only trial and the
+new-cell trial on F1, built from the working tree between commits. G9 gives
+the flow's figures after its ECO stage, and E2 to E4 after their ECO on the
+flow's own extraction; their area is the sign-off's cell area with the
+SRAMs.
 runs/signoff.csv holds the figures that the last recorded runs wrote: S8
-for ``zaniah``, S11 for ``zaniah_eco``, S16 for ``zaniah_1200``, S19 for
-``zaniah_spare``, S20 for ``zaniah_metal``, S24 for ``zaniah_compact`` and
-S27 for ``zaniah_compact_metal``.
+for ``zaniah``, S11 for ``zaniah_eco``, S30 for ``zaniah_1200``, S19 for
+``zaniah_spare``, S20 for ``zaniah_metal``, S24 for ``zaniah_compact``, S27
+for ``zaniah_compact_metal``, S31 for ``zaniah_pilot``, S32 for
+``zaniah_compact_pilot`` and S33 for ``zaniah_compact_metal_pilot``.
