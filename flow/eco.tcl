@@ -102,7 +102,9 @@ proc worst_hold {} {
 
 # ------------------------------------------------------------------
 # A layout that meets both checks by the margins passes through
-# unchanged. The margins are 0 unless a round asks for more.
+# unchanged, and its result report gives the slack read above, on the
+# parasitics that the round started from. The margins are 0 unless a
+# round asks for more.
 set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set eco_hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)]  ? $::env(ECO_HOLD_MARGIN)  : 0}]
 set setup [worst_slack -max -corner slow]
@@ -112,6 +114,7 @@ if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin} {
   puts "eco: setup and hold are met, the layout is kept as it is"
   save_stage $eco_name
   write_verilog -remove_cells $netlist_removed $build_dir/$eco_name.v
+  report_corners eco
   exit
 }
 
