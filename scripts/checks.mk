@@ -137,12 +137,15 @@ check-xprop: $(CHECKS)/cells.v
 # Self-tests
 # ------------------------------------------------------------------
 # Each feeds its check one input spoiled on purpose and passes only
-# when the check refuses it with its own message.
+# when the check refuses it with its own message. The refusal is shown
+# indented under the self-test's verdict, without the check's FAIL
+# word, so that a FAIL at the start of a line always means a miss.
 define expect_failure
 	@if $(2) > $(CHECKS)/$(1).log 2>&1; then \
 	  cat $(CHECKS)/$(1).log; echo "FAIL $(1): the spoiled input was accepted"; exit 1; \
 	elif grep -q '$(3)' $(CHECKS)/$(1).log; then \
-	  grep -E '^(FIGURE|FAIL)' $(CHECKS)/$(1).log; echo "PASS $(1): the spoiled input was refused"; \
+	  echo "PASS $(1): the spoiled input was refused"; \
+	  grep -m 1 '$(3)' $(CHECKS)/$(1).log | sed -E 's/^(FAIL )?/  refused with: /'; \
 	else \
 	  tail -20 $(CHECKS)/$(1).log; echo "FAIL $(1): the check failed without its message"; exit 1; \
 	fi
