@@ -122,6 +122,7 @@ compact-metal-paths:
 	  done; \
 	done
 
+compact-metal-paths-selftest: CHECKS = $(CMETAL_BUILD)/checks
 compact-metal-paths-selftest:
 	@mkdir -p $(CMETAL_BUILD)/checks
 	sed -E 's/-period 888\.889 -waveform \{0 444\.444\}/-period 300 -waveform {0 150}/' constraints/func.sdc > $(CMETAL_BUILD)/checks/short_period.sdc

@@ -140,6 +140,7 @@ compact-leakage:
 	$(call leakage_bound,$(COMPACT_BREAKDOWN))
 
 # A report whose standard cells leak 0.0300 mW must be refused.
+compact-leakage-selftest: CHECKS = $(COMPACT_BUILD)/checks
 compact-leakage-selftest:
 	@mkdir -p $(COMPACT_BUILD)/checks
 	sed -E 's/^(FIGURE leakage_std_cells_tt_mw) .*/\1 0.030000/' $(COMPACT_BREAKDOWN) > $(COMPACT_BUILD)/checks/leaky_breakdown.rpt
