@@ -178,6 +178,9 @@ or Z in that time. The cell models are those of section 9.
 
 Each check has a ``-selftest`` target that makes one spoiled input from a
 good one and passes only when the check refuses it with its own message.
+A passing self-test prints its ``PASS`` line and, indented under it, the
+check's refusal after ``refused with:``, without the check's ``FAIL`` word,
+so that a passing self-test prints no line that starts with ``FAIL``.
 
 ========================== ===================================================
 Target                     Spoiled input
