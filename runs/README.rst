@@ -50,7 +50,7 @@ D4    f880ec1    2     ECO on D4         +10.2  0     +4.2   9        0     17,0
 F2    c400b95    2     metal ECO on D4   +6.7   0     +4.2   --       0     17,073
 P1    --         2     metal ECO trials  +1.3   0     +0.4   --       0     --
 P2    --         2     new-cell trials   +9.3   0     +0.3   --       0     --
-G9    11b9d86    2     ECO on G9's route +9.8   0     +7.6   4        0     17,199
+G9    11b9d86    2     detailed route    +10.1  0     +5.7   4        0     17,199
 E2    6416151    2     ECO on F1         +9.3   0     +0.3   --       0     17,068
 E3    6416151    2     ECO on D4         +6.7   0     +4.2   --       0     17,077
 E4    6416151    2     ECO on F2         +6.7   0     +4.2   --       0     17,077
@@ -153,10 +153,12 @@ area with the SRAMs. F2 gives the flow's figures after its ECO on its own
 extraction, equal to those of D4's final layout on the same extraction. Their overflow counts the gcells of the congestion
 report at global route, where repair rerouting leaves them one track over.
 P1 and P2 give the flow's figures of the last metal-only trial and the
-new-cell trial on F1, built from the working tree between commits. G9 gives
-the flow's figures after its ECO stage, and E2 to E4 after their ECO on the
-flow's own extraction; their area is the sign-off's cell area with the
-SRAMs.
+new-cell trial on F1, built from the working tree between commits. G9's ECO
+stage found setup and hold met on the sign-off's parasitics of its routed
+layout and kept that layout unchanged; its WNS and hold are the figures that
+the stage read, in the build of run S34. E2 to E4 give the flow's figures
+after their ECO on the flow's own extraction. The area of G9 to E4 is the
+sign-off's cell area with the SRAMs.
 runs/signoff.csv holds the figures that the last recorded runs wrote: S8
 for ``zaniah``, S11 for ``zaniah_eco``, S30 for ``zaniah_1200``, S19 for
 ``zaniah_spare``, S20 for ``zaniah_metal``, S24 for ``zaniah_compact``, S27

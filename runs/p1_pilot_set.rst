@@ -84,8 +84,10 @@ new RVT cells, a BUFx12f beside each port          +12.0     --        --       
 
 The 1.2 GHz grade has 55 ps less in its cycle and its tree was built for the
 grade's period, so G9 (P3) is laid out anew from the patched RTL with the
-grade's flow, settings and E1's pins. Its layout reached +9.8 ps setup and
-+7.6 ps hold after the flow's ECO stage, on the flow's extraction.
+grade's flow, settings and E1's pins. Its routed layout met setup and hold
+by +10.1 ps at SS and +5.7 ps at FF on the sign-off's parasitics, so the
+flow's ECO stage kept it unchanged (figures of the build of run S34, whose
+sign-off of G9 gave S30's figures).
 
 The LVT cells leak little: an OpenSTA power report at TT with default
 activity gives 793.217 uW of leakage for F1 and 793.249 uW for F1 with the
