@@ -113,6 +113,9 @@ E4    6416151    2     ECO on F2         +6.7   0     +4.2   --       0     17,0
   (cause, the metal-only trials P1, the new-cell trials P2, G9's layout
   P3), the layouts E2, E3 and E4, sign-off runs S30 to S33 and own checks
   C11 to C14.
+- s34_clean_rebuild.rst: ``make signoff`` from a clean checkout with an
+  empty build folder on all ten configurations (S34), its verdicts and
+  figures against the recorded ones, and its own checks.
 
 Sign-off runs S1 to S5 read the layouts R4 to R8 in turn, S6 and S7 the
 clean rebuild of R8, S8 the layout R13, S9 and S10 the clean rebuild
@@ -129,7 +132,9 @@ the clean rebuild of all seven layouts for release 1.6. S29 is the clean
 rebuild of all seven layouts for release 1.7, whose layouts are those of
 release 1.6 and whose benches are new; T1 to T3 are its bench and mutant
 runs, which build no layout. S30 to S33 read release 1.8's layouts G9, E2,
-E3 and E4 on the build of that work, with ``--record``.
+E3 and E4 on the build of that work, with ``--record``. S34 is ``make
+signoff`` of all ten configurations from a clean checkout, without the
+release bars.
 WNS, hold and overflow of R7 to R13 are the flow's own figures after
 detailed routing and at global route (edges one track over), and the
 sign-off figures are in the records. From R9 on, the WNS is read before the
